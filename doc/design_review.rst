@@ -1,0 +1,157 @@
+.. ============================================================================
+.. design_review.rst : plan review findings and their cover
+.. ============================================================================
+
+====================
+Design review record
+====================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second review of the plan added the
+cases S1 to S5. Each finding below gives the failing case, its severity, the
+fix or the reason for none, and the test or run that covers it. Bench runs
+are named by their ``+test`` plusarg, and the protocol models are described
+in the model-checking document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A probe response decides to install region X and frees its probe
+       entry; a remote request to X one slot later misses, matches no probe
+       entry and is granted; the install then records X as remote-free.
+     - high
+     - The probe entry lives until the install decides at E6, a remote
+       request cancels an open entry, and the set interlock keeps a remote
+       request behind an install of its set, so it sees the written way and
+       takes the hit path.
+     - ``races`` run; pipeline model
+   * - R2
+     - A region probe overtakes a grant: a granted remote request leaves no
+       record, and a later local miss probes and records the region before
+       the grant reaches the other socket.
+     - high
+     - Every remote request takes a recall entry, released only when the top
+       pops its grant FIFO on a freed-grant pulse; the link agent frees
+       grants in order and answers probes after them.
+     - ``races`` run (grant credit withheld); message model
+   * - R3
+     - A local read allocates tracker entry k at E6 on edge t; a remote
+       request one slot behind started its compare before edge t and misses
+       k.
+     - high
+     - The remote request's vector adds the entry allocated at the previous
+       edge.
+     - ``races`` run; pipeline model
+   * - R4
+     - A completion in the remote request's E6 cycle leaves its bit set in
+       the new vector, and the grant never leaves.
+     - high
+     - The new vector is masked with the tracker valid bits after this
+       cycle's completions.
+     - ``races`` run; pipeline model
+   * - R5
+     - A local read just behind an install misses in the macro, probes again
+       and records the region in a second way.
+     - medium
+     - The set interlock holds the read until the install has written, an
+       open probe entry blocks a second probe, an install skips a region
+       that already hits, and the bench asserts one hit per set.
+     - ``races`` run; one-hit assertion
+   * - R6
+     - A remote request that cannot get a recall entry, grant slot or
+       decision slot at E6 stops the pipeline, and with it the writes that
+       would free them.
+     - high
+     - Resources are reserved at E4; installs and writes go ahead of new
+       remote requests; completions and grant releases take no slot.
+     - ``exhaust`` run; pipeline model deadlock check
+   * - R7
+     - The top has no buffer between the pin credits and the per-slice
+       credits, so one request per three cycles at best.
+     - high
+     - Input queues of 6 entries with bypass on each inbound channel.
+     - ``workload`` run rates; ``core_reset`` run (first-cycle access)
+   * - R8
+     - A ring reset alone makes the core take the reset toggle as a write; a
+       core reset alone returns undefined data to a pending ring read.
+     - high
+     - Each reset is synchronized into the other domain, the receiving side
+       copies the toggle while either side is in reset, and a request that
+       meets a core reset is answered busy.
+     - ``core_reset`` and ``ring_reset`` runs
+   * - R9
+     - Initial credits returned while the sender is still in reset are lost.
+     - high
+     - A receiver waits 16 cycles after its own reset ends; the top's
+       per-slice credit logic runs on that slice's reset.
+     - credit count checks after each reset; four-state reset simulation
+   * - R10
+     - The skew budget leaves nothing for 5% OCV.
+     - high
+     - Nominal skew budget of 45 ps; skew measured late against early over
+       every sink of both levels; top registers below the spine-centre tap.
+     - flat insertion and skew script (not yet run)
+   * - R11
+     - One lookup slot per slice cannot carry a local and a remote stream
+       into one slice.
+     - high
+     - The rate of one local and one remote request per cycle holds for
+       traffic spread over slices; slot costs and the same-slice rate are
+       stated.
+     - ``workload`` and ``same_slice`` runs
+   * - R12
+     - The decision layout depended on the tracker depth.
+     - medium
+     - A 6-bit entry field at every depth and a 6-bit tag.
+     - field checks in every run
+   * - R13
+     - The cell ceilings do not protect the floorplan.
+     - medium
+     - No change to the ceilings; the tracker depth is set from the first
+       synthesis, and the project's utilization check holds the floorplan.
+     - cell counts in the run table; floorplan check in CI
+   * - S1
+     - An install or late invalidation rebuilt the 64-bit word from an old
+       lookup and wrote a recalled neighbouring way back as remote-free.
+     - high
+     - Fixed. Every write is rebuilt from a read made behind the set
+       interlock; a recorded region is invalidated at once by its remote
+       request, so no late invalidation exists; an install costs two slots
+       and a recorded remote request two.
+     - ``races`` run; pipeline model
+   * - S2
+     - Initial grant credits were taken as freed grants and released recall
+       entries early.
+     - high
+     - Fixed. The grant buffer is 8 deep; the first 8 pulses after reset pop
+       nothing, and the agent sends them before any freed-grant pulse.
+     - ``grant_credit`` cases in the ``races`` run; message model
+   * - S3
+     - A probe answers "no copy" while a dirty write-back of the region is
+       still on its way to DRAM.
+     - high
+     - Fixed in the interface: the link agent reports no copy only once every
+       earlier write-back of the region is visible to DRAM reads.
+     - message model with write-back and data check
+   * - S4
+     - The plan did not say who sends the line snoop for a SNOOP decision.
+     - medium
+     - Fixed in the interface: the front end sends it on its coherent path;
+       the block's snoop channel carries region probes only.
+     - interface section 3.3
+   * - S5
+     - A ring write during a core reset was accepted and lost.
+     - medium
+     - Fixed. A write is answered only after the core has performed it, and
+       one that meets a core reset is answered busy.
+     - ``core_reset`` run
