@@ -96,4 +96,25 @@ package sf_pkg;
   localparam logic [7:0] REG_PROTOCOL_COUNT = 8'h07;
   localparam logic [7:0] REG_PARITY_COUNT   = 8'h08;
 
+  // ---------------------------------------------------------------------------
+  // Slice internals
+  // ---------------------------------------------------------------------------
+  localparam int DECISION_DEPTH   = 4;    // decision queue, reserved at E4
+  localparam int OP_TAG_BITS      = 12;   // request tag, remote tag or probe entry
+  localparam int WORD_BITS        = 32;
+  localparam int LRU_BITS         = 7;
+
+  // Way word positions
+  localparam int WAY_VALID        = 25;
+  localparam int WAY_STATE_LSB    = 26;
+
+  // Pseudo-LRU tree in [6:0] and way parity in [15:8] of the 256x32 word
+  localparam int PARITY_LSB       = 8;
+
+  // Pipeline op kinds, bit 1 set on the kinds that may write the table
+  localparam logic [1:0] KIND_LOCAL_READ  = 2'd0;
+  localparam logic [1:0] KIND_LOCAL_OTHER = 2'd1;
+  localparam logic [1:0] KIND_REMOTE      = 2'd2;
+  localparam logic [1:0] KIND_INSTALL     = 2'd3;
+
 endpackage
