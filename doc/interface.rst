@@ -138,7 +138,7 @@ Bits         Field    Meaning
 ===========  =======  ==============================================
 
 The entry field is 6 bits at every tracker depth. Entries run from 0 to
-``TRACKER_DEPTH - 1`` (32 entries in this build).
+``TRACKER_DEPTH - 1`` (48 entries in this build).
 
 SNOOP means that the front end sends the request on its ordinary coherent
 path through the link agent, which snoops the other socket for the line.

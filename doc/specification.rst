@@ -141,6 +141,17 @@ the whole 64-bit way word and the pseudo-LRU word from such a read. The
 fakeram macros have no write mask, so this is what keeps the neighbouring way
 of a written word correct. A stalled head does not hold the other queues.
 
+The interlock also orders every lookup behind the recall entry and the probe
+cancels of an earlier remote request to its set, and behind the probe-entry
+release of an earlier install. A local read of a region therefore never
+needs the recall entry written at the previous edge, and an install never
+meets a cancel after its own lookup. Both are held by assertions in the
+slice. The write slot itself needs no compare, because it always takes the
+next edge.
+
+A local request that is not a read needs neither the macros nor the
+interlock, and passes the pipeline only to keep its decision in order.
+
 2.4 Remote requests
 -------------------
 
@@ -158,8 +169,10 @@ is masked with the tracker valid bits after the completions of the E6 cycle.
 
 A request leaves its ingress queue at E4 only when every resource that it can
 take at E6 is reserved. A local request reserves a slot of the decision
-queue. A remote request reserves a recall entry, which also holds its grant
-until the grant can be sent. Installs and the write slot are ahead of new
+queue. A remote request reserves a recall entry, which also serves as its grant
+slot until the grant can be sent. Grants leave in the order in which their
+match vectors empty, ties going to the lower entry. A probe is sent only
+with a snoop credit in hand, so the probe path has no queue of its own. Installs and the write slot are ahead of new
 remote requests in the arbiter, and completions, probe responses and grant
 releases never wait for a lookup slot, so a full recall queue cannot stop the
 work that empties it.
@@ -238,6 +251,11 @@ side is in reset, and for the synchronizer depth after, the receiving side
 of each toggle copies the synchronized toggle into its last-seen register and
 takes no transfer. A request that meets a core reset is answered busy. A ring
 reset leaves the core and its registers as they were.
+
+The core side holds off for 63 core cycles after either reset instead of the
+synchronizer depth alone. A core reset shorter than one ring period could
+otherwise pass unseen by the ring node, and a request toggle already in
+flight could then be performed after the ring side had answered it busy.
 
 5 Floorplan
 ===========

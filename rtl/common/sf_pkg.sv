@@ -13,7 +13,7 @@ package sf_pkg;
   localparam int SET_BITS         = 8;
   localparam int WAYS             = 8;
   localparam int WAY_BITS         = 3;
-  localparam int TRACKER_DEPTH    = 32;
+  localparam int TRACKER_DEPTH    = 48;
   localparam int ENTRY_BITS       = 6;
   localparam int PROBE_DEPTH      = 8;
   localparam int PROBE_BITS       = 3;

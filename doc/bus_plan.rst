@@ -1,0 +1,118 @@
+.. ============================================================================
+.. bus_plan.rst : top-level buses, stations and slice port budgets
+.. ============================================================================
+
+==========================
+Sphalerite-SF top bus plan
+==========================
+
+1 Geometry
+==========
+
+The top is about 528 um wide and 244 um tall. The slices, about 120 um by 92
+um each, stand in two rows of four with 12 um channels between them and a 40
+um spine between the rows. The outline is derived as follows.
+
+=================================  ============================  ========
+Item                               Derivation                    Size
+=================================  ============================  ========
+width                              4 x 120 + 3 x 12 + 2 x 6      528 um
+height                             2 x 10 + 2 x 92 + 40          244 um
+centre channel, x                  6 + 2 x 120 to + 12           246-258 um
+spine, y                           10 + 92 to + 40               102-142 um
+=================================  ============================  ========
+
+Every slice has its pins on the edge that faces the spine. The south and
+north pin groups sit at the centres of the south and north edges, directly
+below and above the centre channel of each row.
+
+ASAP7 routes horizontally on M2, M4, M6 and M8 and vertically on M3, M5, M7
+and M9. The top's vertical buses use M5 and M7, and its horizontal buses use
+M4 and M6. The slice routes up to M6 and leaves M7 free, so top wires on M7
+may pass over the slice edges beside a channel.
+
+2 Stations
+==========
+
+Each bus has a register at each end of every long run. No bus passes
+through a slice, so no slice carries a feedthrough.
+
+=================  ==========================  =============================  ======
+Bus                From                        To                             Stage
+=================  ==========================  =============================  ======
+local request      south pin register          spine station, spine centre    E1-E2
+completion         south pin register          spine station, spine centre    E1-E2
+remote request     north pin register          spine station, spine centre    E1-E2
+probe response     north pin register          spine station, spine centre    E1-E2
+to the slices      spine station               slice ingress queue            E2-E3
+from the slices    slice output register       merge station, spine centre    E6-E7
+decision           merge station               south pin register             E7-E8
+probe, grant       merge station               north pin register             E7-E8
+=================  ==========================  =============================  ======
+
+The longest run is from the spine centre to the far pin group of an end
+slice: about 200 um along the spine and 20 um into the slice's pin edge.
+The runs between the pin registers and the spine centre are about 120 um
+each, through the centre channel.
+
+3 Wires and repeaters
+=====================
+
+A buffered wire on M4 to M7 is planned at 50 ps per 100 um at SS, with a
+repeater every 60 to 80 um. The repeaters of the spine runs stand in the
+spine. Those of the channel runs stand in the centre channel and the pin
+strips, because the 12 um channel has room for one or two cell columns.
+
+The widths that the top carries per slice and in all are listed below. The
+slice port widths come from the slice message layouts.
+
+==================  ===========  ===========  ======================
+Bus                 Per slice    Shared       Layers
+==================  ===========  ===========  ======================
+local request       1 valid      40 data      M4, M6 (spine)
+completion          1 valid      6 data       M4, M6 (spine)
+remote request      1 valid      45 data      M4, M6 (spine)
+probe response      1 valid      4 data       M4, M6 (spine)
+decision            14           --           M4, M6 (spine)
+probe               37           --           M4, M6 (spine)
+grant               14           --           M4, M6 (spine)
+credits, release    8            --           M4, M6 (spine)
+control, status     5            --           M4, M6 (spine)
+south channel       --           about 75     M5, M7 (centre channel)
+north channel       --           about 110    M5, M7 (centre channel)
+==================  ===========  ===========  ======================
+
+Each half of the spine carries the shared buses once and the per-slice
+wires of four slices, about 440 wires. The 40 um spine offers 830 tracks on
+M4 and 620 on M6, so the spine is about 30% full. The 12 um channel offers
+250 tracks on M5 and 187 on M7.
+
+4 Slice port budgets
+====================
+
+The slice's port budgets follow from the runs above. They are the slice's
+own constraints, counted from the mean clock arrival at the slice's
+registers.
+
+==================  ================  =============================================
+Slice ports         Budget            Derivation
+==================  ================  =============================================
+inputs              400 ps            station clock-to-output 60 ps, 220 um of
+                                      buffered wire 110 ps, margin 230 ps
+outputs             450 ps            220 um of buffered wire 110 ps, merge
+                                      arbitration and multiplexer 250 ps, setup
+                                      and margin 90 ps
+==================  ================  =============================================
+
+At 1,111 ps, an input budget of 400 ps leaves the slice 711 ps from its pin
+to its first register, and an output budget of 450 ps leaves 661 ps from its
+output register to its pin. Every slice output is driven by a register, so
+that run is only a clock-to-output and a buffer.
+
+5 Latency
+=========
+
+The unloaded local path has eight registers from pin to pin, against the
+limit of 10 cycles. If placement needs a station on the spine for the end
+slices, one more register on both the inbound and the outbound run brings
+the path to 10 cycles, which the limit still allows.
