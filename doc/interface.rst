@@ -278,8 +278,9 @@ A local read whose region is not recorded sends a region probe on
 
 Otherwise it sends no probe. A read that sends a probe still receives
 SNOOP. A probe response that names an open probe records the region if the
-response reports no remote copy, unless a remote request to the region has
-arrived since the probe was sent, or the region is already recorded. Either
+response reports no remote copy and installs are still enabled, unless a
+remote request to the region has arrived since the probe was sent, or the
+region is already recorded. Either
 way the probe entry is then free.
 
 The table holds 8 regions of each set (``region[10:3]``) in each slice.
@@ -369,7 +370,10 @@ core is in reset, or whose access the core has not performed when the core
 reset begins, is answered with the busy response and data 0, and has no
 effect. A ring write is answered only after the core has performed it. The
 ring reset alone leaves the core, its registers and its traffic unchanged,
-and drops any packet inside the node.
+and drops any packet inside the node. The core side holds off for 63 ``clk`` cycles after
+either reset ends, and a request that arrives within that time is answered
+busy. At the core clock of 1.111 ns this hold ends before the node returns its
+first ring credit.
 
 6.3 Registers
 -------------

@@ -39,6 +39,10 @@ package sf_ref_model;
   int unsigned count_protocol    = 0;
   int unsigned count_parity      = 0;
 
+  // Checking density
+  int unsigned predicted_verdicts = 0;
+  int unsigned predicted_probes   = 0;
+
   // ---------------------------------------------------------------------------
   // Regions
   // ---------------------------------------------------------------------------
@@ -150,8 +154,8 @@ package sf_ref_model;
   int      prb_cancel [NUM_SLICES][PROBE_DEPTH];
   int      prb_remote [NUM_SLICES][PROBE_DEPTH];
   int      prb_count  [NUM_SLICES];
-  longint  slice_last_probe    [NUM_SLICES];
-  longint  slice_last_response [NUM_SLICES];
+  longint  slice_probe_times    [NUM_SLICES][$];
+  longint  slice_response_times [NUM_SLICES][$];
 
   typedef struct {
     region_t region;
@@ -235,8 +239,8 @@ package sf_ref_model;
       trk_count[s]           = 0;
       prb_count[s]           = 0;
       slice_pending[s]       = 0;
-      slice_last_probe[s]    = NEVER;
-      slice_last_response[s] = NEVER;
+      slice_probe_times[s].delete();
+      slice_response_times[s].delete();
     end
     for (int t = 0; t < 64; t++)
       loc_valid[t] = 1'b0;
@@ -364,6 +368,7 @@ package sf_ref_model;
     int      recent_free;
     int      probe_kind;
     bit      no_snoop_stall;
+    bit      entries_free;
 
     verdict = data[0];
     slice   = int'(data[3:1]);
@@ -406,6 +411,9 @@ package sf_ref_model;
         expect_verdict = 1;
     end
 
+    if (expect_verdict >= 0 && is_read)
+      predicted_verdicts++;
+
     if (verdict) begin
       if (!is_read)
         fail($sformatf("BYPASS for tag %0d, which is not a read", tag));
@@ -443,17 +451,24 @@ package sf_ref_model;
     end
 
     // Probe expected of this read
-    no_snoop_stall = la_snp_hold_seen + 4 * settle < from && slice_last_probe[slice] < from;
+    // A probe needs a free probe entry, counting entries answered within the
+    // window as still taken, and a snoop credit, which a few recent probes
+    // of the slice may hold.
+    no_snoop_stall = la_snp_hold_seen + 4 * settle < from &&
+                     times_since(slice_probe_times[slice], from) < 2;
+    entries_free   = prb_count[slice] + times_since(slice_response_times[slice], from) +
+                     slice_pending[slice] - 1 < PROBE_DEPTH;
     probe_kind = PROBE_MAY;
     if (verdict || !is_read)
       probe_kind = PROBE_NEVER;
     else if (steady) begin
       if (hit || regions[region].recall_open > 0 || regions[region].probe_open > 0 || !control[1])
         probe_kind = PROBE_NEVER;
-      else if (probe_exact && no_snoop_stall && slice_last_response[slice] < from &&
-               prb_count[slice] + slice_pending[slice] - 1 < PROBE_DEPTH)
+      else if (probe_exact && no_snoop_stall && entries_free)
         probe_kind = PROBE_MUST;
     end
+    if (probe_kind == PROBE_MUST)
+      predicted_probes++;
     for (int i = reads.size() - 1; i >= 0; i--)
       if (reads[i].tag == tag && reads[i].decided == NEVER && reads[i].region == region) begin
         reads[i].decided = now;
@@ -732,7 +747,7 @@ package sf_ref_model;
     prb_cancel[slice][entry] = cancel;
     prb_remote[slice][entry] = tangled;
     prb_count[slice]++;
-    slice_last_probe[slice]          = now;
+    slice_probe_times[slice].push_back(now);
     regions[region].probe_open++;
     regions[region].last_probe_seen  = now;
     regions[region].last_event       = now;
@@ -753,11 +768,14 @@ package sf_ref_model;
     region = prb_region[slice][entry];
     prb_open[slice][entry] = 1'b0;
     prb_count[slice]--;
-    slice_last_response[slice] = now;
+    slice_response_times[slice].push_back(now);
     regions[region].probe_open--;
     regions[region].last_probe_close = now;
     regions[region].last_event       = now;
     if (data[6])
+      return;
+    // Installs disabled when the answer arrives: nothing is recorded
+    if (!control[1])
       return;
     pending.region  = region;
     pending.set     = set_index(region);
@@ -884,6 +902,14 @@ package sf_ref_model;
   // ===========================================================================
   // Per cycle
   // ===========================================================================
+  function automatic int times_since(ref longint times[$], input longint first);
+    int count;
+    count = 0;
+    for (int i = times.size() - 1; i >= 0 && times[i] >= first; i--)
+      count++;
+    return count;
+  endfunction
+
   function automatic int probes_between(longint first, longint last);
     int count;
     count = 0;
@@ -916,6 +942,12 @@ package sf_ref_model;
     end
     while (bypass_done.size() > 0 && bypass_done[0].completed + 8 * settle < now)
       void'(bypass_done.pop_front());
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      while (slice_probe_times[s].size() > 0 && slice_probe_times[s][0] + 8 * settle < now)
+        void'(slice_probe_times[s].pop_front());
+      while (slice_response_times[s].size() > 0 && slice_response_times[s][0] + 8 * settle < now)
+        void'(slice_response_times[s].pop_front());
+    end
   endfunction
 
   // ===========================================================================

@@ -1,5 +1,5 @@
 // =============================================================================
-// sf_tb_pkg.sv : shared state of the testbench agents and tests
+// sf_tb_pkg.sv : state common to the testbench agents and tests
 // =============================================================================
 
 package sf_tb_pkg;
@@ -19,7 +19,6 @@ package sf_tb_pkg;
   bit     judge         = 1'b0;    // core outputs are judged
   bit     ring_judge    = 1'b0;
   longint core_release  = 0;       // cycle of the last rst_n rise
-  longint ring_release  = 0;       // ring cycle of the last w_ring_rst_n rise
 
   function automatic void fail(string message);
     errors++;
@@ -121,6 +120,29 @@ package sf_tb_pkg;
   int     credit_pulses  [4];
   longint credit_first   [4];
   longint credit_last    [4];
+
+  // Netlist runs start with random variables, so results start cleared
+  function automatic void clear_results();
+    for (int t = 0; t < 64; t++) begin
+      dec_done[t] = 1'b0;
+      dec_time[t] = NEVER;
+      req_time[t] = NEVER;
+    end
+    for (int t = 0; t < 4096; t++) begin
+      gnt_done[t]  = 1'b0;
+      gnt_time[t]  = NEVER;
+      rreq_time[t] = NEVER;
+    end
+    for (int s = 0; s < NUM_SLICES; s++)
+      for (int e = 0; e < 64; e++)
+        cmp_time_by_entry[s][e] = NEVER;
+    for (int c = 0; c < 4; c++) begin
+      credit_count[c]  = 0;
+      credit_pulses[c] = 0;
+      credit_first[c]  = NEVER;
+      credit_last[c]   = NEVER;
+    end
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Register ring

@@ -4,7 +4,9 @@
 
 // The kit's model ORs a write into the old word. This one replaces the
 // word, as the macro does. A read returns the word before a write in the
-// same cycle, and a cycle with ce_in low leaves rd_out unchanged.
+// same cycle, and a cycle with ce_in low leaves rd_out unchanged. The
+// testbench can invert read data through sf_tb_fault_pkg to make parity
+// errors, and the stored word is never changed by that.
 module fakeram7_256x32 (
   input  wire              clk,
   input  wire              ce_in,
@@ -18,7 +20,10 @@ module fakeram7_256x32 (
 
   always @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= memory[addr_in];
+      if (sf_tb_fault_pkg::lru_flip_enable && addr_in == sf_tb_fault_pkg::lru_flip_address)
+        rd_out <= memory[addr_in] ^ sf_tb_fault_pkg::lru_flip_mask;
+      else
+        rd_out <= memory[addr_in];
       if (we_in)
         memory[addr_in] <= wd_in;
     end

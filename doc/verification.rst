@@ -1,0 +1,268 @@
+.. ============================================================================
+.. verification.rst : top testbench, reference model and runs
+.. ============================================================================
+
+==================================
+Sphalerite-SF top-level testbench
+==================================
+
+1 Testbench
+===========
+
+The testbench ``sf_tb`` places ``sf_top`` once, as ``dut``, between models
+of its three neighbours and checks it only at its pins. It was written from
+the interface specification, without the RTL. A reference model predicts
+what the pins must show, and a monitor feeds it every transfer on every
+core channel. No check looks inside the design, and no parameter is
+overridden.
+
+The bench is built from the files below, one package or module each.
+
+==========================  ==================================================
+File                        Contents
+==========================  ==================================================
+``tb/sf_tb.sv``             clocks, resets, the design, the runs
+``tb/sf_tb_pkg.sv``         agent settings, stimulus queues, results, pools
+``tb/sf_ref_model.sv``      reference model and scoreboard (package)
+``tb/sf_monitor.sv``        core pin monitor, credit counts, model calls
+``tb/sf_front_end.sv``      memory controller front end, south edge
+``tb/sf_link_agent.sv``     coherent link agent, north edge
+``tb/sf_ring_master.sv``    register ring neighbours, west edge
+``tb/sf_tb_fault_pkg.sv``   parity error injection settings
+``tb/models/*.v``           macro models and the clock gate cell
+==========================  ==================================================
+
+2 Running
+=========
+
+The bench is built by Verilator 5 as a binary with timing, from the RTL
+files, the bench files with their packages first, and the models:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module sf_tb \
+     rtl/common/sf_pkg.sv rtl/common/sf_sync.sv rtl/common/sf_reset_sync.sv \
+     rtl/common/sf_clock_gate.sv rtl/common/sf_sram_256x32.sv \
+     rtl/common/sf_sram_256x64.sv rtl/slice/*.sv rtl/top/*.sv \
+     tb/sf_tb_fault_pkg.sv tb/sf_tb_pkg.sv tb/sf_ref_model.sv \
+     tb/sf_front_end.sv tb/sf_link_agent.sv tb/sf_ring_master.sv \
+     tb/sf_monitor.sv tb/sf_tb.sv tb/models/*.v
+
+A run is chosen with ``+test=NAME`` and takes ``+period_ns=VALUE`` for
+``clk`` (default 1.111). ``w_ring_clk`` runs at 10 ns and starts 3.217 ns
+into the run, so the two clocks drift against each other. Every run ends
+with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` with the
+cycle and the case, raises ``$error`` and stops. A watchdog on the core
+cycle count fails every run that hangs.
+
+3 Checks in every run
+=====================
+
+The monitor judges no output until the core reset has been low for six
+ring cycles, so a netlist that starts from random state is not judged
+before its reset has acted. From then on the checks below apply at every
+edge.
+
+=====================================  ===================================================
+Check                                  Rule
+=====================================  ===================================================
+One decision per local request         right tag, right slice, none for a tag that awaits
+                                       none, and every request answered before the run ends
+One grant per remote request           right remote tag and slice, recalled bit as far as
+                                       the model can tell it
+Ownership, BYPASS side                 no BYPASS for a region while a grant for it has
+                                       left and is not freed, and none decided after such
+                                       a grant from a read that arrived before it
+Ownership, grant side                  no grant while a BYPASS to its region has left and
+                                       its completion has not arrived
+Tracker entries                        a BYPASS names an entry below ``TRACKER_DEPTH``
+                                       that is not taken
+Region probes                          explained by a read that could send it, at most one
+                                       open per region, entry free, sent where the model
+                                       requires one
+Output credits                         no decision, probe, grant or ring flit without a
+                                       credit returned before that edge
+Input credits                          no credit pulse within 16 cycles of a reset, never
+                                       more than the depth outstanding, all returned when
+                                       idle
+Reserved output bits                   SNOOP entry field, probe bits [63:39] and ring
+                                       header bits [9:8] are 0
+Reset                                  no output transfer and no credit pulse while the
+                                       reset of its domain is held
+Counters                               each register read over the ring matches the model
+                                       at the end of a run
+=====================================  ===================================================
+
+Reserved input bits are filled with random values on every transfer, so
+that a design that reads them fails.
+
+4 Reference model
+=================
+
+The model keeps, for every slice, the table of recorded regions with the
+pseudo-LRU tree of each set, the tracker, the probe entries and the open
+recalls, and for the block the grant order, the control register and the
+counters. It follows the interface specification, sections 5 and 7, and
+takes every event at the edge at which it crosses the pins.
+
+The pins do not show when a slice looks a request up, so the model allows
+an event to reach every lookup of its slice within a settle window of 32
+cycles (200 in the same-slice run). A verdict is predicted, and checked,
+only when nothing that bears on its region changed within the settle window
+before the request arrived or while it was in flight. Otherwise either
+verdict is accepted, and a BYPASS still needs a region that may have been
+recorded in that time, a free entry and no unfreed grant. A probe is
+required of a read that certainly missed with no probe or recall open,
+installs enabled and probe entries and snoop credits certainly free.
+
+Recordings are committed one settle window after their response, in
+arrival order. A response that meets a remote request to its region is
+resolved by the grant's ``recalled`` bit, which tells whether the region
+was recorded first, where nothing else could have set it. A case that the
+pins cannot order (a probe whose allocation may fall on either side of a
+recall release, or a recording into a set while one of its ways still
+recalls) marks the set as uncertain. Its regions are then checked only for
+the ownership rules, and ``INSTALL_COUNT`` is checked against a range.
+
+The workload run reports how many verdicts and probes the model predicted,
+which shows how much of the traffic was checked exactly.
+
+5 Agent rules
+=============
+
+The three neighbours keep every rule that the interface puts on them, so a
+failure points at the design. Their settings are changed by the runs.
+
+==============  ==========================================================
+Agent           Rules kept
+==============  ==========================================================
+Front end       sends only with a credit; at most one request per tag
+                awaits a decision; returns 8 decision credits 16 cycles
+                after its reset, then one per decision; sends one
+                completion per BYPASS after a random delay
+Link agent      sends only with a credit; returns 4 snoop credits, then
+                one per probe; returns exactly 8 initial grant credits
+                after its reset and before any freed grant; frees grants
+                in arrival order after a random delay; never answers a
+                probe before a grant that it freed earlier
+Ring master     sends only with a credit; returns 4 ring credits 16 ring
+                cycles after the ring reset, then one per flit; resets
+                with the ring
+==============  ==========================================================
+
+The front end and the link agent share the core reset, as the interface
+requires for the grant buffer. Workload traffic uses a pool of six sets of
+four regions and one set of ten regions per slice, so that reads hit, miss,
+install and evict, while most remote requests go to regions that local
+traffic never touches. Remote requests into the pool go only to regions
+that are recorded or quiet, to keep races that the pins cannot order out of
+the workload. Those races are covered by the directed runs.
+
+6 Runs
+======
+
+The runs and what each of them checks are listed below. All twelve take
+about 11 seconds together with the full design.
+
+=====================  =========================================================
+Plusargs               Checks
+=====================  =========================================================
+``+test=latency``      decision latency of a SNOOP and a BYPASS and grant
+                       latency at every slice, unloaded, against 8 cycles
+                       (section 7.1) and the 10-cycle limit; prints
+                       ``FIGURE decision_latency_cycles`` and one line per
+                       slice
+``+test=workload``     one local and one remote request offered every cycle
+                       across all slices, with reads and other opcodes, hits,
+                       misses, installs, evictions, recalls and completions;
+                       prints ``FIGURE local_requests_per_cycle`` and
+                       ``FIGURE remote_requests_per_cycle`` over 2,500 cycles
+                       after 800 cycles of warm-up; gives the activity for
+                       power
+``+test=same_slice``   both streams into slice 3; prints the measured rates
+                       and ``FIGURE same_slice_local_requests_per_cycle``
+``+test=races``        a probe response and a remote request to one region at
+                       offsets from 2 cycles before to 4 after, with the
+                       region never recorded afterwards; a read and a remote
+                       request to a recorded region at offsets of -2 to 2,
+                       with the grant held until the read completes when it
+                       got BYPASS; a completion 0 to 9 cycles after a remote
+                       request, which covers the cycle of its lookup, with
+                       the grant never stuck; 40 reads of a new region
+                       through its install, with one probe, SNOOP for reads
+                       12 or more cycles ahead of the response and BYPASS for
+                       reads 12 or more cycles after it, and no second copy
+                       after a recall
+``+test=grant_order``  a grant waiting while the 8 initial grant credits
+                       arrive one every 6 cycles, which leaves after the
+                       first and is released by none of them; no probe for a
+                       region while its grant is held; grants of several
+                       slices released strictly in sending order
+``+test=exhaust``      tracker full (exactly ``TRACKER_DEPTH`` BYPASS, then
+                       SNOOP); probe entries full (8 probes, then none);
+                       snoop credits withheld (decisions flow, no slice over
+                       its probe entries); decision credits withheld (inputs
+                       stop, nothing is lost, grants still leave); grant
+                       credits withheld (8 grants, reads still answered); a
+                       full recall queue with ``n_gnt_credit`` withheld
+                       (installs and BYPASS still work) and with
+                       ``s_dec_credit`` withheld (grants follow completions)
+``+test=core_reset``   core reset alone in mid-traffic with a ring read in
+                       flight; ring read and write during the reset answered
+                       busy; requests in the first cycle after the first
+                       credits; table, counters and ``CONTROL`` back to
+                       reset values; every input credit counter at its depth
+``+test=ring_reset``   ring reset alone in mid-traffic with a read inside the
+                       node; core traffic and ``CONTROL`` unchanged; a local
+                       request in the first cycle after the reset ends and a
+                       ring read at the first ring credit; 4 ring credits
+``+test=ring``         reads of every register, unlisted numbers read 0,
+                       writes to counters ignored, reserved ``CONTROL`` bits
+                       read 0, forwarding of requests with a hop count and of
+                       responses, packets back to back, the effect of
+                       ``FILTER_ENABLE`` and ``INSTALL_ENABLE``, and a
+                       response that arrives after installs were disabled
+``+test=errors``       completions to free entries and beyond the tracker,
+                       responses to free probe entries, each counted once in
+                       ``PROTOCOL_COUNT``; parity errors injected into the
+                       table macros and into the parity macro, each lookup
+                       counted once in ``PARITY_COUNT``, the way treated as
+                       not valid, and the record intact afterwards
+``+test=lru``          a set filled with 16 regions and then a recalled way
+                       taken before the tree's choice; 20 random recordings
+                       into a second set, every region read back against the
+                       model's pseudo-LRU
+``+test=stress``       workload traffic for 6,000 cycles with decision, snoop
+                       and grant credits withheld at random and ``CONTROL``
+                       changed under traffic
+=====================  =========================================================
+
+Every run also reads all counters over the ring at its end and checks every
+input credit counter at its depth.
+
+7 Parity injection
+==================
+
+The macro models read ``sf_tb_fault_pkg``. While a flip is enabled, a read
+of the named address returns the stored word inverted under the mask, and
+the stored word is left as it is. Every instance of the macro sees the same
+fault, so the run keeps every other lookup of that set away while it is on.
+The table flip inverts bit 28 and bit 60, which are reserved in both way
+words of a macro word, so only the parity check can see the fault. The
+parity macro flip inverts the whole word.
+
+8 Limits
+========
+
+The following points are known.
+
+* Icarus cannot read the bench, because it uses unpacked structures,
+  queues of them and associative arrays.
+* The netlist runs use the macro models only where the sign-off
+  configuration names ``tb/models`` for the macros. With the kit's models
+  the ``errors`` run fails, because no parity error is injected.
+* The interface specification states no rate for two streams into one
+  slice, so the same-slice run reports its rates and fails only if a stream
+  stops.
+* Races that the pins cannot order are not predicted but are still held to
+  the ownership rules, as described in section 4.
