@@ -43,7 +43,7 @@ in the model-checking document.
      - Every remote request takes a recall entry, released only when the top
        pops its grant FIFO on a freed-grant pulse; the link agent frees
        grants in order and answers probes after them.
-     - ``races`` run (grant credit withheld); message model
+     - ``grant_order`` run (grant credits withheld); message model
    * - R3
      - A local read allocates tracker entry k at E6 on edge t; a remote
        request one slot behind started its compare before edge t and misses
@@ -94,7 +94,9 @@ in the model-checking document.
      - high
      - A receiver waits 16 cycles after its own reset ends; the top's
        per-slice credit logic runs on that slice's reset.
-     - credit count checks after each reset; four-state reset simulation
+     - input credit checks at the end of every run and after each reset
+       in ``core_reset`` and ``ring_reset``; four-state reset simulation
+       (not yet run)
    * - R10
      - The skew budget leaves nothing for 5% OCV.
      - high
@@ -135,7 +137,7 @@ in the model-checking document.
      - high
      - Fixed. The grant buffer is 8 deep; the first 8 pulses after reset pop
        nothing, and the agent sends them before any freed-grant pulse.
-     - ``grant_credit`` cases in the ``races`` run; message model
+     - ``grant_order`` run; message model
    * - S3
      - A probe answers "no copy" while a dirty write-back of the region is
        still on its way to DRAM.
@@ -154,4 +156,4 @@ in the model-checking document.
      - medium
      - Fixed. A write is answered only after the core has performed it, and
        one that meets a core reset is answered busy.
-     - ``core_reset`` run
+     - ``core_reset`` run (ring read and write during the reset)

@@ -1,0 +1,161 @@
+# =============================================================================
+# Makefile : implementation flow of Sphalerite-SF
+# =============================================================================
+
+THREADS ?= 8
+BUILD   ?= build
+PYTHON  ?= python3
+
+export FLOW_HOME
+export THREADS
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := all
+
+# -----------------------------------------------------------------------------
+# Stage keys
+# -----------------------------------------------------------------------------
+# A stage is redone when the content of its inputs or settings changes, and
+# never because of file dates, since each session lays the checkout anew
+# while build/ survives. Each key hashes the stage's files, its settings and
+# the key of the stage before it, and names the stamp that the stage leaves.
+key = $(shell { cat $(2); echo '$(1)'; } | sha256sum | cut -c1-16)
+
+design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+
+YOSYS_VERSION    := $(shell yosys -V)
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+SIGNOFF_SDC      := /opt/signoff/sdc.tcl
+ABC_SCRIPT       := $(FLOW_HOME)/scripts/abc_speed.script
+PLATFORM_DIR     := $(FLOW_HOME)/platforms/asap7
+PERIOD_PS        := 1111
+
+COMMON_TCL := flow/common/libraries.tcl
+TIMING_TCL := $(COMMON_TCL) flow/common/corners.tcl flow/common/rc.tcl
+
+# Runs a stage with its log, and shows the end of the log if it fails
+define run_stage
+	@echo "== $(1)"
+	@mkdir -p $(dir $(2))
+	@rm -f $(3).*.done
+	@start=$$(date +%s); \
+	  $(4) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }; \
+	  echo "   $$(( $$(date +%s) - start )) s"
+	@touch $@
+endef
+
+# -----------------------------------------------------------------------------
+# Slice
+# -----------------------------------------------------------------------------
+SLICE     := $(BUILD)/sf_slice
+SLICE_RTL := $(call design_files,designs/sf_slice.json)
+SLICE_SDC := constraints/sf_slice_func.sdc
+
+SLICE_SYNTH_KEY     := $(call key,sf_slice $(PERIOD_PS) $(SLICE_RTL) $(YOSYS_VERSION) $(FLOW_HOME), \
+                         flow/synth.tcl $(COMMON_TCL) $(SLICE_RTL) $(ABC_SCRIPT))
+SLICE_FLOORPLAN_KEY := $(call key,$(SLICE_SYNTH_KEY) $(THREADS) $(OPENROAD_VERSION), \
+                         flow/slice/floorplan.tcl $(COMMON_TCL) $(PLATFORM_DIR)/openRoad/make_tracks.tcl)
+SLICE_PDN_KEY       := $(call key,$(SLICE_FLOORPLAN_KEY), \
+                         flow/slice/pdn.tcl $(COMMON_TCL))
+SLICE_PLACE_KEY     := $(call key,$(SLICE_PDN_KEY) $(SLICE_SDC), \
+                         flow/slice/place.tcl $(TIMING_TCL) $(SLICE_SDC) $(SIGNOFF_SDC) \
+                         $(PLATFORM_DIR)/setRC.tcl)
+SLICE_PICTURE_KEY   := $(call key,$(SLICE_PLACE_KEY), \
+                         flow/common/picture.tcl)
+
+$(SLICE)/synth.$(SLICE_SYNTH_KEY).done:
+	$(call run_stage,sf_slice synthesis,$(SLICE)/logs/1_synth.log,$(SLICE)/synth, \
+	  DESIGN=sf_slice OUT_DIR=$(SLICE) BLACKBOXES="" CLOCK_PERIOD_PS=$(PERIOD_PS) \
+	  RTL_FILES="$(SLICE_RTL)" yosys -c flow/synth.tcl)
+	@grep -A1 "^Cell count" $(SLICE)/logs/1_synth.log
+
+$(SLICE)/floorplan.$(SLICE_FLOORPLAN_KEY).done: $(SLICE)/synth.$(SLICE_SYNTH_KEY).done
+	$(call run_stage,sf_slice floorplan,$(SLICE)/logs/2_floorplan.log,$(SLICE)/floorplan, \
+	  OUT_DIR=$(SLICE) openroad -no_init -exit flow/slice/floorplan.tcl)
+
+$(SLICE)/pdn.$(SLICE_PDN_KEY).done: $(SLICE)/floorplan.$(SLICE_FLOORPLAN_KEY).done
+	$(call run_stage,sf_slice power grid,$(SLICE)/logs/3_pdn.log,$(SLICE)/pdn, \
+	  OUT_DIR=$(SLICE) openroad -no_init -exit flow/slice/pdn.tcl)
+
+# A constraint that matches nothing is only a warning in OpenROAD, so the
+# log is searched for it.
+$(SLICE)/place.$(SLICE_PLACE_KEY).done: $(SLICE)/pdn.$(SLICE_PDN_KEY).done
+	$(call run_stage,sf_slice placement,$(SLICE)/logs/4_place.log,$(SLICE)/place, \
+	  OUT_DIR=$(SLICE) SDC=$(SLICE_SDC) openroad -no_init -exit flow/slice/place.tcl)
+	@! grep -E "WARNING STA-03[4-6][0-9]\].* not found" $(SLICE)/logs/4_place.log || { rm -f $@; exit 1; }
+	@head -n 2 $(SLICE)/place_timing.rpt
+
+$(SLICE)/picture.$(SLICE_PICTURE_KEY).done: $(SLICE)/place.$(SLICE_PLACE_KEY).done
+	$(call run_stage,sf_slice picture,$(SLICE)/logs/4_place_picture.log,$(SLICE)/picture, \
+	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(SLICE)/.xdg \
+	  ODB=$(SLICE)/4_place.odb PNG=$(SLICE)/4_place.png \
+	  openroad -no_init -exit flow/common/picture.tcl)
+
+.PHONY: slice_synth slice_floorplan slice_pdn slice_place slice_picture slice
+slice_synth:     $(SLICE)/synth.$(SLICE_SYNTH_KEY).done
+slice_floorplan: $(SLICE)/floorplan.$(SLICE_FLOORPLAN_KEY).done
+slice_pdn:       $(SLICE)/pdn.$(SLICE_PDN_KEY).done
+slice_place:     $(SLICE)/place.$(SLICE_PLACE_KEY).done
+slice_picture:   $(SLICE)/picture.$(SLICE_PICTURE_KEY).done
+slice:           slice_place slice_picture
+
+# -----------------------------------------------------------------------------
+# Top
+# -----------------------------------------------------------------------------
+# The slice is a black box here, so the top's cells are its own.
+TOP     := $(BUILD)/sf_top
+TOP_RTL := $(call design_files,designs/sf_top.json)
+
+TOP_SYNTH_KEY := $(call key,sf_top $(PERIOD_PS) sf_slice $(TOP_RTL) $(YOSYS_VERSION) $(FLOW_HOME), \
+                   flow/synth.tcl $(COMMON_TCL) $(TOP_RTL) $(ABC_SCRIPT))
+
+$(TOP)/synth.$(TOP_SYNTH_KEY).done:
+	$(call run_stage,sf_top synthesis,$(TOP)/logs/1_synth.log,$(TOP)/synth, \
+	  DESIGN=sf_top OUT_DIR=$(TOP) BLACKBOXES=sf_slice CLOCK_PERIOD_PS=$(PERIOD_PS) \
+	  RTL_FILES="$(TOP_RTL)" yosys -c flow/synth.tcl)
+	@grep -A1 "^Cell count" $(TOP)/logs/1_synth.log
+
+.PHONY: top_synth top
+top_synth: $(TOP)/synth.$(TOP_SYNTH_KEY).done
+top:       top_synth
+
+# -----------------------------------------------------------------------------
+# Restarts
+# -----------------------------------------------------------------------------
+# 'make redo_slice_place' runs that stage again from the checkpoint before
+# it. Later stages follow when they are next made, because their stamps are
+# then older than this one's.
+.PHONY: redo_%
+redo_%:
+	rm -f $(BUILD)/sf_$(firstword $(subst _, ,$*))/$(word 2,$(subst _, ,$*)).*.done
+	$(MAKE) $*
+
+# -----------------------------------------------------------------------------
+# Verification
+# -----------------------------------------------------------------------------
+# 'make bench' builds the top testbench once and runs all twelve runs.
+# 'make model' runs the protocol models, which take minutes and stay out of
+# CI.
+.PHONY: bench model check_floorplan ci
+bench:
+	scripts/run_bench.sh $(BUILD)/bench_rtl
+
+model:
+	$(MAKE) -C model
+
+check_floorplan: slice_place
+	LEVEL=sf_slice FLOORPLAN_ODB=$(SLICE)/2_floorplan.odb PLACE_ODB=$(SLICE)/4_place.odb \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+ci:
+	scripts/ci.sh
+
+# -----------------------------------------------------------------------------
+# Everything
+# -----------------------------------------------------------------------------
+.PHONY: all clean
+all: slice top
+
+clean:
+	rm -rf $(SLICE) $(TOP)
