@@ -130,7 +130,7 @@ in the model-checking document.
        interlock; a recorded region is invalidated at once by its remote
        request, so no late invalidation exists; an install costs two slots
        and a recorded remote request two.
-     - ``races`` run; pipeline model
+     - ``races`` run (install beside a recalled way); pipeline model
    * - S2
      - Initial grant credits were taken as freed grants and released recall
        entries early.

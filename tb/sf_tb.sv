@@ -837,6 +837,58 @@ module sf_tb;
     la_copy_pct = 0;
   endtask
 
+  // An install next to a way that was recalled while its probe was out. Way 0
+  // is free and way 1 holds B, in one macro word; A's probe is held while B
+  // is recalled and its grant freed, and A's answer then records A in way 0.
+  // B must stay unrecorded.
+  task automatic race_stale_neighbour();
+    region_t first;
+    region_t region_a;
+    region_t region_b;
+    int      entry;
+    bit      recalled;
+    first    = fresh_region(5, 17);
+    region_b = fresh_region(5, 17);
+    region_a = fresh_region(5, 17);
+    install(first, 20);
+    install(region_b, 21);
+    sync();
+    send_remote(2500, first);
+    expect_grant(2500, 1'b1, "recall of the first region of the set");
+    quiesce();
+
+    la_prsp_manual = 1'b1;
+    sync();
+    send_local(22, region_a);
+    expect_decision(22, 1'b0, "read of A before its install");
+    while (held_probes.size() == 0)
+      @(posedge clk);
+    entry = held_probes[0].entry;
+    if (held_probes[0].region != region_a)
+      fail("stale-neighbour case probed another region");
+    void'(held_probes.pop_front());
+
+    sync();
+    send_remote(2501, region_b);
+    wait_grant(2501, recalled);
+    if (!recalled)
+      fail("grant for the recorded neighbour has recalled 0");
+    // The grant is freed while A's probe stays open
+    cycles(200);
+
+    sync();
+    send_response(5, entry, 1'b0);
+    la_prsp_manual = 1'b0;
+    wait_recorded(region_a);
+    sync();
+    send_local(23, region_a);
+    expect_decision(23, 1'b1, "read of A after its install");
+    sync();
+    send_local(24, region_b);
+    expect_decision(24, 1'b0, "read of the recalled neighbour after the install beside it");
+    quiesce();
+  endtask
+
   task automatic test_races();
     watchdog_cycles = 40000;
     start_up();
@@ -848,6 +900,8 @@ module sf_tb;
     race_completion_lookup();
     info("race read stream");
     race_read_stream();
+    info("race stale neighbour");
+    race_stale_neighbour();
     check_counters("after the races");
     check_input_credits("at the end");
   endtask
