@@ -192,7 +192,9 @@ Plusargs               Checks
                        through its install, with one probe, SNOOP for reads
                        12 or more cycles ahead of the response and BYPASS for
                        reads 12 or more cycles after it, and no second copy
-                       after a recall
+                       after a recall; an install beside a way that was
+                       recalled while its probe was out, after which the
+                       recalled region must still snoop
 ``+test=grant_order``  a grant waiting while the 8 initial grant credits
                        arrive one every 6 cycles, which leaves after the
                        first and is released by none of them; no probe for a
