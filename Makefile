@@ -59,8 +59,8 @@ SLICE_FLOORPLAN_KEY := $(call key,$(SLICE_SYNTH_KEY) $(THREADS) $(OPENROAD_VERSI
 SLICE_PDN_KEY       := $(call key,$(SLICE_FLOORPLAN_KEY), \
                          flow/slice/pdn.tcl $(COMMON_TCL))
 SLICE_PLACE_KEY     := $(call key,$(SLICE_PDN_KEY) $(SLICE_SDC), \
-                         flow/slice/place.tcl $(TIMING_TCL) $(SLICE_SDC) $(SIGNOFF_SDC) \
-                         $(PLATFORM_DIR)/setRC.tcl)
+                         flow/slice/place.tcl flow/common/scan_stitch.tcl $(TIMING_TCL) \
+                         $(SLICE_SDC) $(SIGNOFF_SDC) $(PLATFORM_DIR)/setRC.tcl)
 SLICE_PICTURE_KEY   := $(call key,$(SLICE_PLACE_KEY), \
                          flow/common/picture.tcl)
 

@@ -1,0 +1,71 @@
+# Sphalerite-SF
+
+Sphalerite-SF is the region snoop filter and bypass controller of one
+memory controller of a two-socket server die. For every local request it
+answers BYPASS, which sends a read of a 4 KB region that the other socket
+holds no line of straight to DRAM, or SNOOP. Regions are recorded after a
+region probe finds no remote copy and recalled when the other socket asks
+for ownership, with the grant held until every bypassed read to the region
+has completed. The block is built in ASAP7 at 0.9 GHz as eight identical
+hardened slices (`sf_slice`) under a shared top (`sf_top`).
+
+![Placed slice](runs/sf_slice_place.png)
+
+The block is not signed off. It is placed at both levels; clock trees,
+routing, GDS and the sign-off run at full size are the next work.
+
+## Targets and results
+
+Each figure names the run that made it (records in `runs/`).
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Decision latency, worst slice | 10 cycles | 8 cycles | bench `latency`, sign-off bench check, r03 |
+| Local requests per cycle | 0.99 | 1.000 | bench `workload`, r03 |
+| Remote requests per cycle | 0.99 | 1.000 | bench `workload`, r03 |
+| Slice cells, placed | about 21,000 | 15,557 | slice placement, r02 |
+| Top cells of its own, synthesized | about 11,000 | 14,872 | top synthesis, r02 |
+| Slice setup slack at SS, placed, ideal clocks | 0 ps (5% of the period in this phase) | +127 ps | slice placement, r02 |
+| Slice starting utilization | 53% | 53.0% | slice floorplan, r02 |
+| Slice outline | near 1.3:1 | 120.3 x 92.9 um core (1.295) | slice floorplan, r02 |
+| SLVT share, slice | at most 28% | 12.1% (placed) | slice placement, r02 |
+| Insertion delay, skew | 590 ps, 100 ps | not yet built | -- |
+| Static IR drop | 1.0% slice, 2.0% top | not yet run | -- |
+| Sign-off, slice and top | SIGNOFF PASS | not yet run in full | -- |
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | SystemVerilog RTL: `common/` package and wrappers, `slice/`, `top/` |
+| `tb/` | top-level testbench, reference model, neighbour models, macro models |
+| `model/` | Murphi protocol models (`make model`) |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `constraints/` | SDC by level and mode |
+| `designs/`, `signoff/` | design descriptions and sign-off configuration with the locked limits |
+| `scripts/`, `tests/` | the project's own checks and their fault cases |
+| `doc/` | specification, interface, bus plan, verification plan, design review |
+| `runs/` | run table, run records, layout pictures |
+
+## Building and testing
+
+The test command, which CI runs on every landing, is
+
+    make ci
+
+It runs the sign-off tool's lock, design, bench and mutant checks, the
+slice flow through placement, the floorplan and scan target check with its
+planted fault, and the early constraint checks of both levels. `make`
+rebuilds every result from committed files; stages are keyed on the content
+of their inputs, so an unchanged stage is not run again. `make bench` runs
+the twelve bench runs alone, and `make model` runs the protocol models.
+
+## Tools
+
+The project needs the tools of this machine's image: `signoff` (the
+sign-off command, version 1.6), Yosys with `read_slang`, OpenROAD, OpenSTA,
+Verilator 5, Icarus Verilog, KLayout, the ASAP7 platform of the
+OpenROAD flow scripts under `$FLOW_HOME`, and GNU make. `make model` also
+needs the Debian package `rumur`, which it installs when missing.
+
+Only `SIGNOFF PASS` from `signoff run` at every level counts as signed off.
