@@ -152,6 +152,31 @@ ci:
 	scripts/ci.sh
 
 # -----------------------------------------------------------------------------
+# Own checks
+# -----------------------------------------------------------------------------
+# What the sign-off command does not measure: scan shift through every chain,
+# the four-state reset simulation, the SLVT share and the clock insertion
+# delay and skew. Each has a planted fault under tests/.
+.PHONY: scan_shift reset_x slvt_share clock_report own_faults
+scan_shift: slice_place
+	scripts/scan_shift.sh $(SLICE)/4_place.odb
+
+reset_x: slice_synth top_synth
+	scripts/reset_x.sh $(TOP)/1_synth.v $(SLICE)/1_synth.v
+
+slvt_share: slice_place
+	ODB=$(SLICE)/4_place.odb openroad -no_init -exit scripts/slvt_share.tcl
+
+clock_report:
+	ODB=$(SLICE)/4_cts.odb SDC=$(SLICE_SDC) openroad -no_init -exit scripts/clock_report.tcl
+
+own_faults: slice_place
+	tests/scan_shift_fault.sh $(SLICE)/4_place.odb
+	tests/reset_x_fault.sh
+	tests/slvt_share_fault.sh $(SLICE)/4_place.odb
+	tests/clock_report_fault.sh $(SLICE)/4_cts.odb
+
+# -----------------------------------------------------------------------------
 # Everything
 # -----------------------------------------------------------------------------
 .PHONY: all clean

@@ -14,7 +14,8 @@ working concrete cases through it. A second review of the plan added the
 cases S1 to S5. Each finding below gives the failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. Bench runs
 are named by their ``+test`` plusarg, and the protocol models are described
-in the model-checking document.
+in the model-checking document. The rows M1 and M2 were found by the
+pipeline model.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +158,21 @@ in the model-checking document.
      - Fixed. A write is answered only after the core has performed it, and
        one that meets a core reset is answered busy.
      - ``core_reset`` run (ring read and write during the reset)
+   * - M1
+     - A local read opens a probe at E6 on edge t; a remote request to the
+       region one slot behind compared the probe table before edge t, does
+       not cancel the probe, and the no-copy answer then records a region
+       whose grant has left.
+     - high
+     - Fixed. The remote request also cancels the probe entry opened at the
+       previous edge for its region.
+     - pipeline model (counterexample 6.1); ``races`` run (read and remote
+       request to an unrecorded region)
+   * - M2
+     - Two local reads of one unrecorded region one slot apart both send a
+       probe.
+     - medium
+     - Fixed. A local read counts the probe entry opened at the previous edge
+       in its probe check.
+     - pipeline model (counterexample 6.2); ``races`` run (reads in
+       consecutive cycles)

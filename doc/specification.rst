@@ -164,6 +164,13 @@ The match vector of a new recall entry holds the tracker entries that match
 the region at E5, the entry allocated at the previous edge if it matches, and
 is masked with the tracker valid bits after the completions of the E6 cycle.
 
+A probe opened at the previous edge is missed by the E5 compare in the same
+way. A remote request therefore also cancels the probe entry opened at the
+previous edge for its region, and a local read counts that entry in its
+probe check, so that two reads one slot apart send one probe. The pipeline
+model found both cases (model-checking document, counterexamples 6.1 and
+6.2).
+
 2.5 Reservation
 ---------------
 
