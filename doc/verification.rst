@@ -162,7 +162,7 @@ the workload. Those races are covered by the directed runs.
 ======
 
 The runs and what each of them checks are listed below. All twelve take
-about 11 seconds together with the full design.
+about 12 seconds together with the full design.
 
 =====================  =========================================================
 Plusargs               Checks
@@ -182,38 +182,57 @@ Plusargs               Checks
 ``+test=same_slice``   both streams into slice 3; prints the measured rates
                        and ``FIGURE same_slice_local_requests_per_cycle``
 ``+test=races``        a probe response and a remote request to one region at
-                       offsets from 2 cycles before to 4 after, with the
-                       region never recorded afterwards; a read and a remote
-                       request to a recorded region at offsets of -2 to 2,
-                       with the grant held until the read completes when it
-                       got BYPASS; a completion 0 to 9 cycles after a remote
-                       request, which covers the cycle of its lookup, with
-                       the grant never stuck; 40 reads of a new region
-                       through its install, with one probe, SNOOP for reads
-                       12 or more cycles ahead of the response and BYPASS for
-                       reads 12 or more cycles after it, and no second copy
-                       after a recall; an install beside a way that was
-                       recalled while its probe was out, after which the
-                       recalled region must still snoop
+                       offsets from 2 cycles before to 4 after, with the region
+                       never recorded afterwards; a read and a remote request to
+                       a recorded region at offsets of -2 to 2, with the grant
+                       held until the read completes when it got BYPASS; a
+                       completion 0 to 9 cycles after a remote request, which
+                       covers the cycle of its lookup, with the grant never
+                       stuck; 40 reads of a new region through its install, with
+                       one probe, SNOOP for reads 12 or more cycles ahead of the
+                       response and BYPASS for reads 12 or more cycles after it,
+                       and no second copy after a recall; an install beside a
+                       way that was recalled while its probe was out, after
+                       which the recalled region must still snoop; in every
+                       slice a read of a new region and a remote request to it
+                       at offsets of -1 to 2 cycles, the offset of 1 (remote
+                       request looked up in the next slot) repeated with 0 to 7
+                       probe entries held so that the read's probe takes each
+                       entry, with the region never recorded; three reads of a
+                       new region in consecutive cycles in every slice, with one
+                       probe
 ``+test=grant_order``  a grant waiting while the 8 initial grant credits
                        arrive one every 6 cycles, which leaves after the
                        first and is released by none of them; no probe for a
                        region while its grant is held; grants of several
                        slices released strictly in sending order
-``+test=exhaust``      tracker full (exactly ``TRACKER_DEPTH`` BYPASS, then
-                       SNOOP); probe entries full (8 probes, then none);
-                       snoop credits withheld (decisions flow, no slice over
-                       its probe entries); decision credits withheld (inputs
-                       stop, nothing is lost, grants still leave); grant
-                       credits withheld (8 grants, reads still answered); a
-                       full recall queue with ``n_gnt_credit`` withheld
-                       (installs and BYPASS still work) and with
+``+test=exhaust``      tracker full in every slice, each entry with a region of
+                       its own (exactly ``TRACKER_DEPTH`` BYPASS, then SNOOP),
+                       then a remote request to the region of every entry, whose
+                       grant must wait for that entry's completion, once with
+                       the regions and once with their complements, so that
+                       every stored region bit is compared at 0 and at 1; a
+                       remote request in the slot behind a BYPASS to its region,
+                       for every entry of every slice, with the same rule; probe
+                       entries full (8 probes, then none); every probe entry of
+                       every slice cancelled by a remote request and then opened
+                       for a new region, whose answers reach each slice back to
+                       back and install into one set, so that more than four
+                       wait in its queue; snoop credits withheld (decisions
+                       flow, no slice over its probe entries); decision credits
+                       withheld (inputs stop, nothing is lost, grants still
+                       leave); grant credits withheld (8 grants, reads still
+                       answered); a full recall queue with ``n_gnt_credit``
+                       withheld (installs and BYPASS still work) and with
                        ``s_dec_credit`` withheld (grants follow completions)
 ``+test=core_reset``   core reset alone in mid-traffic with a ring read in
                        flight; ring read and write during the reset answered
                        busy; requests in the first cycle after the first
-                       credits; table, counters and ``CONTROL`` back to
-                       reset values; every input credit counter at its depth
+                       credits; table, counters and ``CONTROL`` back to reset
+                       values; every input credit counter at its depth; decision
+                       and grant credits that the block held at the reset are
+                       lost (exactly 8 decisions and 8 grants with the credits
+                       withheld afterwards)
 ``+test=ring_reset``   ring reset alone in mid-traffic with a read inside the
                        node; core traffic and ``CONTROL`` unchanged; a local
                        request in the first cycle after the reset ends and a
@@ -226,14 +245,19 @@ Plusargs               Checks
                        response that arrives after installs were disabled
 ``+test=errors``       completions to free entries and beyond the tracker,
                        responses to free probe entries, each counted once in
-                       ``PROTOCOL_COUNT``; parity errors injected into the
-                       table macros and into the parity macro, each lookup
-                       counted once in ``PARITY_COUNT``, the way treated as
-                       not valid, and the record intact afterwards
+                       ``PROTOCOL_COUNT``, also when a bad completion and a
+                       stale response reach one slice up to two cycles apart;
+                       parity errors injected into the table macros and into the
+                       parity macro, each lookup counted once in
+                       ``PARITY_COUNT``, the way treated as not valid, and the
+                       record intact afterwards; the same for every way of every
+                       slice, through both macro kinds
 ``+test=lru``          a set filled with 16 regions and then a recalled way
-                       taken before the tree's choice; 20 random recordings
-                       into a second set, every region read back against the
-                       model's pseudo-LRU
+                       taken before the tree's choice; 20 random recordings into
+                       a second set, every region read back against the model's
+                       pseudo-LRU; set 0 and the eight sets one address bit away
+                       from it filled in every slice, set 0 first, and every
+                       region read back
 ``+test=stress``       workload traffic for 6,000 cycles with decision, snoop
                        and grant credits withheld at random and ``CONTROL``
                        changed under traffic
@@ -251,7 +275,9 @@ the stored word is left as it is. Every instance of the macro sees the same
 fault, so the run keeps every other lookup of that set away while it is on.
 The table flip inverts bit 28 and bit 60, which are reserved in both way
 words of a macro word, so only the parity check can see the fault. The
-parity macro flip inverts the whole word.
+parity macro flip inverts the whole word. Either flip therefore fails the
+parity of all eight ways of the set at once, and set 231 is filled in every
+slice so that each way of each slice is read under both faults.
 
 8 Limits
 ========
@@ -268,3 +294,12 @@ The following points are known.
   stops.
 * Races that the pins cannot order are not predicted but are still held to
   the ownership rules, as described in section 4.
+* Two mutants that the sign-off mutant check can draw change nothing that a
+  run can see. A lost reset on the pin register of ``n_gnt_credit`` changes
+  only a pulse sampled in the last cycle of the synchronized core reset, and
+  a link agent that shares the core reset and waits 16 cycles before its
+  first pulse never sends one there. The test-mode bypass of the ring reset
+  synchronizer, held on, makes the ring node enter reset one ring edge
+  earlier and leave it two edges earlier. The interface bounds the first
+  ring credit only from below, and no ring request can reach the core side
+  during its hold, so both timings are correct at the pins.

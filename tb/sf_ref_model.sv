@@ -307,6 +307,11 @@ package sf_ref_model;
     return regions[region].recorded;
   endfunction
 
+  function automatic bit install_busy(region_t region);
+    touch(region);
+    return regions[region].probe_open > 0 || regions[region].install_pending > 0;
+  endfunction
+
   function automatic bit recall_busy(region_t region);
     touch(region);
     return regions[region].remote_pending > 0 || regions[region].recall_open > 0;

@@ -384,6 +384,88 @@ module sf_tb;
     wait_recorded(region);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Bulk reads and installs
+  // ---------------------------------------------------------------------------
+  // Reads leave one per cycle on tags 0 to 63, in chunks of 64, so no other
+  // request of the test may be waiting for its decision.
+  task automatic read_all(region_t list[$], output bit verdicts[$], output int entries[$]);
+    int count;
+    verdicts.delete();
+    entries.delete();
+    for (int first = 0; first < list.size(); first += 64) begin
+      count = (list.size() - first < 64) ? list.size() - first : 64;
+      for (int i = 0; i < count; i++) begin
+        sync();
+        send_local(i, list[first + i]);
+      end
+      for (int i = 0; i < count; i++) begin
+        wait_decided(i, 2000);
+        verdicts.push_back(dec_verdict[i]);
+        entries.push_back(dec_entry[i]);
+      end
+    end
+  endtask
+
+  task automatic expect_all(region_t list[$], bit verdict, string what);
+    bit verdicts[$];
+    int entries[$];
+    read_all(list, verdicts, entries);
+    foreach (list[i])
+      if (verdicts[i] != verdict)
+        fail($sformatf("%s: region %h got %s", what, list[i], verdict_name(verdicts[i])));
+  endtask
+
+  // A read that found no free probe entry or snoop credit sent no probe, so
+  // every region still unrecorded is read again on the next pass.
+  task automatic install_all(region_t list[$], int passes = 40);
+    region_t missing[$];
+    bit      verdicts[$];
+    int      entries[$];
+    int      pending;
+    for (int pass = 0; pass < passes; pass++) begin
+      missing.delete();
+      pending = 0;
+      foreach (list[i])
+        if (!sf_ref_model::region_recorded(list[i])) begin
+          pending++;
+          if (!sf_ref_model::install_busy(list[i]))
+            missing.push_back(list[i]);
+        end
+      if (pending == 0)
+        break;
+      read_all(missing, verdicts, entries);
+      cycles(sf_ref_model::settle + 24);
+    end
+    pending = 0;
+    foreach (list[i])
+      pending += !sf_ref_model::region_recorded(list[i]);
+    if (pending > 0)
+      fail($sformatf("%0d of %0d regions not recorded after %0d passes", pending, list.size(), passes));
+    cycles(2 * sf_ref_model::settle);
+  endtask
+
+  // Reads every region until a probe for it is held by the link agent
+  task automatic open_probes(region_t list[$], longint since, int passes = 20);
+    region_t missing[$];
+    bit      verdicts[$];
+    int      entries[$];
+    for (int pass = 0; pass < passes; pass++) begin
+      missing.delete();
+      foreach (list[i])
+        if (probes_for(list[i], since) == 0)
+          missing.push_back(list[i]);
+      if (missing.size() == 0)
+        break;
+      read_all(missing, verdicts, entries);
+      cycles(30);
+    end
+    foreach (list[i])
+      if (probes_for(list[i], since) != 1)
+        fail($sformatf("region %h has %0d region probes, expected one", list[i],
+                       probes_for(list[i], since)));
+  endtask
+
   task automatic release_completions();
     while (held_completions.size() > 0)
       completion_queue.push_back(held_completions.pop_front());
@@ -889,6 +971,89 @@ module sf_tb;
     quiesce();
   endtask
 
+  // A read that opens a probe and a remote request to its region a few
+  // cycles apart, in every slice. At offset 1 the remote request is looked
+  // up in the slot right behind the read, and that case is repeated with
+  // 0 to 7 probe entries held open, so the read's probe takes each entry in
+  // turn. The probe must be cancelled in every case.
+  task automatic race_probe_remote();
+    region_t regions [NUM_SLICES];
+    region_t fillers [$];
+    int      offsets [4];
+    int      index;
+    int      round;
+    int      ahead;
+    probe_t  probe;
+    offsets = '{-1, 0, 2, 1};
+    round   = 0;
+    foreach (offsets[k])
+      for (int held = 0; held < ((offsets[k] == 1) ? PROBE_DEPTH : 1); held++) begin
+        fillers.delete();
+        for (int i = 0; i < held; i++)
+          for (int s = 0; s < NUM_SLICES; s++)
+            fillers.push_back(fresh_region(s));
+        for (int s = 0; s < NUM_SLICES; s++)
+          regions[s] = fresh_region(s);
+        la_prsp_manual = 1'b1;
+        open_probes(fillers, cycle);
+        for (int step = -1; step < NUM_SLICES + 2; step++) begin
+          sync();
+          if (step >= 0 && step < NUM_SLICES)
+            send_local(step, regions[step]);
+          index = step - offsets[k];
+          if (index >= 0 && index < NUM_SLICES)
+            send_remote(3300 + NUM_SLICES * round + index, regions[index]);
+        end
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          expect_decision(s, 1'b0, "read of an unrecorded region beside a remote request");
+          expect_grant(3300 + NUM_SLICES * round + s, 1'b0, "remote request beside a read of its region");
+        end
+        cycles(20);
+        ahead = 0;
+        foreach (regions[s])
+          ahead += probes_for(regions[s], req_time[s]);
+        info($sformatf("probe and remote request, offset %0d, %0d entries held: %0d of %0d reads probed",
+                       offsets[k], held, ahead, NUM_SLICES));
+        sync();
+        while (held_probes.size() > 0) begin
+          probe = held_probes.pop_front();
+          send_response(int'(probe.region[2:0]), probe.entry, 1'b0);
+        end
+        la_prsp_manual = 1'b0;
+        quiesce();
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          sync();
+          send_local(8 + s, regions[s]);
+        end
+        for (int s = 0; s < NUM_SLICES; s++)
+          expect_decision(8 + s, 1'b0, "read after its probe met a remote request");
+        quiesce();
+        round++;
+      end
+  endtask
+
+  // Reads of one new region in consecutive cycles, in every slice
+  task automatic race_read_burst();
+    region_t regions [NUM_SLICES];
+    longint  start;
+    start = cycle;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      regions[s] = fresh_region(s);
+      for (int r = 0; r < 3; r++) begin
+        sync();
+        send_local(3 * s + r, regions[s]);
+      end
+    end
+    for (int i = 0; i < 3 * NUM_SLICES; i++)
+      expect_decision(i, 1'b0, "read in a burst to a new region");
+    cycles(40);
+    for (int s = 0; s < NUM_SLICES; s++)
+      if (probes_for(regions[s], start) != 1)
+        fail($sformatf("%0d region probes for a burst of reads in slice %0d",
+                       probes_for(regions[s], start), s));
+    quiesce();
+  endtask
+
   task automatic test_races();
     watchdog_cycles = 40000;
     start_up();
@@ -902,6 +1067,10 @@ module sf_tb;
     race_read_stream();
     info("race stale neighbour");
     race_stale_neighbour();
+    info("race probe remote");
+    race_probe_remote();
+    info("race read burst");
+    race_read_burst();
     check_counters("after the races");
     check_input_credits("at the end");
   endtask
@@ -1018,44 +1187,198 @@ module sf_tb;
   // ===========================================================================
   // Exhaustion of tracker, probes, recall queue and credits
   // ===========================================================================
-  task automatic exhaust_tracker();
-    region_t regions [4];
-    int      order   [$];
-    bit      used    [64];
-    int      bypassed;
-    for (int i = 0; i < 4; i++) begin
-      regions[i] = fresh_region(2);
-      install(regions[i], i);
-    end
+  // Every tracker entry of every slice holds a BYPASS to a region of its
+  // own, so a recall must find each entry by its own region. The inverted
+  // pass complements every region bit above the slice field, so each stored
+  // bit is compared at both values.
+  function automatic region_t tracker_region(int slice, int k, bit inverted);
+    logic [SLICE_REGION-1:0] bits;
+    bits = {25'(4000 + k), 8'(100 + k)};
+    return {inverted ? ~bits : bits, 3'(slice)};
+  endfunction
+
+  task automatic exhaust_tracker(bit inverted);
+    region_t all      [$];
+    region_t list     [$];
+    region_t spare    [NUM_SLICES];
+    region_t held     [NUM_SLICES][TRACKER_DEPTH];
+    bit      taken    [NUM_SLICES][TRACKER_DEPTH];
+    int      bypassed [NUM_SLICES];
+    bit      verdicts [$];
+    int      entries  [$];
+    int      slice;
+    int      remote_tag;
+    bit      recalled;
+    logic [15:0] word;
+
+    for (int k = 0; k <= TRACKER_DEPTH; k++)
+      for (int s = 0; s < NUM_SLICES; s++)
+        all.push_back(tracker_region(s, k, inverted));
+    install_all(all);
+
+    // Exactly TRACKER_DEPTH BYPASS per slice, then SNOOP
     fe_cmp_hold = 1'b1;
-    for (int i = 0; i < TRACKER_DEPTH + 2; i++) begin
-      sync();
-      send_local(i, regions[i % 4]);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      bypassed[s] = 0;
+      spare[s]    = tracker_region(s, TRACKER_DEPTH, inverted);
+      for (int e = 0; e < TRACKER_DEPTH; e++)
+        taken[s][e] = 1'b0;
     end
-    for (int i = 0; i < TRACKER_DEPTH + 2; i++)
-      wait_decided(i);
-    foreach (used[e])
-      used[e] = 1'b0;
-    bypassed = 0;
-    for (int i = 0; i < TRACKER_DEPTH + 2; i++) begin
-      if (dec_verdict[i]) begin
-        bypassed++;
-        if (used[dec_entry[i]])
-          fail($sformatf("tracker entry %0d given twice", dec_entry[i]));
-        used[dec_entry[i]] = 1'b1;
+    list = all[0:TRACKER_DEPTH * NUM_SLICES - 1];
+    read_all(list, verdicts, entries);
+    foreach (list[i]) begin
+      slice = int'(list[i][2:0]);
+      if (!verdicts[i])
+        fail($sformatf("read %0d of slice %0d got SNOOP with tracker entries free", bypassed[slice], slice));
+      else if (entries[i] >= TRACKER_DEPTH || taken[slice][entries[i]])
+        fail($sformatf("tracker entry %0d of slice %0d given twice", entries[i], slice));
+      else begin
+        taken[slice][entries[i]] = 1'b1;
+        held[slice][entries[i]]  = list[i];
+        bypassed[slice]++;
       end
-      if (i < TRACKER_DEPTH && !dec_verdict[i])
-        fail($sformatf("read %0d of a full tracker run got SNOOP", i));
-      if (i >= TRACKER_DEPTH && dec_verdict[i])
-        fail($sformatf("read %0d got BYPASS with every tracker entry taken", i));
+    end
+    list.delete();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      list.push_back(spare[s]);
+      list.push_back(spare[s]);
+    end
+    expect_all(list, 1'b0, "read with every tracker entry of its slice taken");
+
+    // Recalls in groups of RECALL_DEPTH entries per slice. No grant may leave
+    // before the completion of its entry.
+    for (int first = 0; first < TRACKER_DEPTH; first += RECALL_DEPTH) begin
+      for (int e = first; e < first + RECALL_DEPTH; e++)
+        for (int s = 0; s < NUM_SLICES; s++)
+          if (taken[s][e]) begin
+            sync();
+            send_remote(3200 + 64 * s + e, held[s][e]);
+          end
+      cycles(100);
+      for (int e = first; e < first + RECALL_DEPTH; e++)
+        for (int s = 0; s < NUM_SLICES; s++)
+          if (taken[s][e] && granted(3200 + 64 * s + e))
+            fail($sformatf("grant for tracker entry %0d of slice %0d before its completion", e, s));
+      sync();
+      for (int i = held_completions.size() - 1; i >= 0; i--) begin
+        word = held_completions[i];
+        if (int'(word[8:3]) >= first && int'(word[8:3]) < first + RECALL_DEPTH) begin
+          completion_queue.push_back(word);
+          held_completions.delete(i);
+        end
+      end
+      for (int e = first; e < first + RECALL_DEPTH; e++)
+        for (int s = 0; s < NUM_SLICES; s++)
+          if (taken[s][e]) begin
+            remote_tag = 3200 + 64 * s + e;
+            wait_grant(remote_tag, recalled, 1000);
+            if (granted(remote_tag) && !recalled)
+              fail($sformatf("grant for tracker entry %0d of slice %0d has recalled 0", e, s));
+          end
     end
     sync();
     release_completions();
     fe_cmp_hold = 1'b0;
     quiesce();
+    list.delete();
+    for (int s = 0; s < NUM_SLICES; s++)
+      list.push_back(spare[s]);
+    expect_all(list, 1'b1, "read after the tracker drained");
+    quiesce();
+  endtask
+
+  // A remote request in the slot right behind a BYPASS to its region, for
+  // every tracker entry of every slice. Entries below the raced one hold
+  // BYPASS reads of a spare region, so each race takes the next entry.
+  task automatic exhaust_tracker_ahead();
+    region_t     all        [$];
+    region_t     list       [$];
+    region_t     spare      [NUM_SLICES];
+    region_t     raced      [NUM_SLICES][TRACKER_DEPTH];
+    bit          bypassed   [NUM_SLICES][TRACKER_DEPTH];
+    bit          race_entry [NUM_SLICES][64];
+    int          index;
+    int          ahead;
+    int          remote_tag;
+    bit          recalled;
+    logic [15:0] word;
+
+    for (int k = 0; k <= TRACKER_DEPTH; k++)
+      for (int s = 0; s < NUM_SLICES; s++)
+        all.push_back(make_region(s, 100 + k, 4100 + k));
+    install_all(all);
+    for (int s = 0; s < NUM_SLICES; s++)
+      spare[s] = make_region(s, 100 + TRACKER_DEPTH, 4100 + TRACKER_DEPTH);
+
+    fe_cmp_hold = 1'b1;
+    ahead = 0;
+    for (int first = 0; first < TRACKER_DEPTH; first += RECALL_DEPTH) begin
+      foreach (race_entry[s, e])
+        race_entry[s][e] = 1'b0;
+      for (int e = first; e < first + RECALL_DEPTH; e++) begin
+        for (int s = 0; s < NUM_SLICES; s++)
+          raced[s][e] = make_region(s, 100 + e, 4100 + e);
+        for (int step = 0; step <= NUM_SLICES; step++) begin
+          sync();
+          if (step < NUM_SLICES)
+            send_local(step, raced[step][e]);
+          index = step - 1;
+          if (index >= 0)
+            send_remote(3200 + 64 * index + e, raced[index][e]);
+        end
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          wait_decided(s);
+          bypassed[s][e] = dec_verdict[s];
+          ahead += dec_verdict[s];
+          if (dec_verdict[s])
+            race_entry[s][dec_entry[s]] = 1'b1;
+        end
+      end
+
+      // Grants wait for the completions of the raced entries
+      cycles(100);
+      for (int e = first; e < first + RECALL_DEPTH; e++)
+        for (int s = 0; s < NUM_SLICES; s++)
+          if (bypassed[s][e] && granted(3200 + 64 * s + e))
+            fail($sformatf("grant behind the BYPASS on tracker entry %0d of slice %0d before its completion",
+                           e, s));
+      sync();
+      for (int i = held_completions.size() - 1; i >= 0; i--) begin
+        word = held_completions[i];
+        if (race_entry[word[2:0]][word[8:3]]) begin
+          completion_queue.push_back(word);
+          held_completions.delete(i);
+        end
+      end
+      for (int e = first; e < first + RECALL_DEPTH; e++)
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          remote_tag = 3200 + 64 * s + e;
+          wait_grant(remote_tag, recalled, 1000);
+          if (granted(remote_tag) && !recalled)
+            fail($sformatf("grant for the region of tracker entry %0d of slice %0d has recalled 0", e, s));
+        end
+
+      // Spare reads take the entries again
+      list.delete();
+      for (int s = 0; s < NUM_SLICES; s++)
+        for (int e = first; e < first + RECALL_DEPTH; e++)
+          if (bypassed[s][e])
+            list.push_back(spare[s]);
+      expect_all(list, 1'b1, "spare read that refills the tracker");
+    end
+    info($sformatf("BYPASS and remote request one slot apart: %0d of %0d reads looked up first",
+                   ahead, NUM_SLICES * TRACKER_DEPTH));
+
+    // Full in every slice
+    list.delete();
+    for (int s = 0; s < NUM_SLICES; s++)
+      list.push_back(spare[s]);
+    expect_all(list, 1'b0, "read with every tracker entry of its slice taken");
     sync();
-    send_local(40, regions[0]);
-    expect_decision(40, 1'b1, "read after the tracker drained");
+    release_completions();
+    fe_cmp_hold = 1'b0;
+    quiesce();
+    expect_all(list, 1'b1, "read after the tracker drained");
     quiesce();
   endtask
 
@@ -1094,6 +1417,69 @@ module sf_tb;
       send_local(i, regions[i]);
       expect_decision(i, i < PROBE_DEPTH, "read after the probe table drained");
     end
+    quiesce();
+  endtask
+
+  // Every probe entry of every slice is cancelled by a remote request and
+  // then opened again for a new region. The answers to the new probes reach
+  // each slice back to back and install into one set, so more than half of
+  // the slice's response queue waits.
+  task automatic exhaust_probe_reuse();
+    region_t cancelled [$];
+    region_t reused    [$];
+    probe_t  probe;
+    longint  start;
+    int      waited;
+
+    for (int k = 0; k < PROBE_DEPTH; k++)
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        cancelled.push_back(make_region(s, 160 + k, 5000 + k));
+        reused.push_back(make_region(s, 170, 5100 + k));
+      end
+
+    // Open probes, then a remote request to each region
+    la_prsp_manual = 1'b1;
+    start = cycle;
+    open_probes(cancelled, start);
+    foreach (cancelled[i]) begin
+      sync();
+      send_remote(3600 + i, cancelled[i]);
+    end
+    foreach (cancelled[i])
+      expect_grant(3600 + i, 1'b0, "remote request to a region with an open probe");
+    sync();
+    while (held_probes.size() > 0) begin
+      probe = held_probes.pop_front();
+      send_response(int'(probe.region[2:0]), probe.entry, 1'b0);
+    end
+    la_prsp_manual = 1'b0;
+    quiesce();
+    la_copy_pct = 100;
+    expect_all(cancelled, 1'b0, "read of a region whose probe was cancelled");
+    quiesce();
+    la_copy_pct = 0;
+
+    // The same entries again, answered slice by slice
+    la_prsp_manual = 1'b1;
+    start = cycle;
+    open_probes(reused, start);
+    sync();
+    for (int s = 0; s < NUM_SLICES; s++)
+      foreach (held_probes[i])
+        if (int'(held_probes[i].region[2:0]) == s)
+          send_response(s, held_probes[i].entry, 1'b0);
+    held_probes.delete();
+    la_prsp_manual = 1'b0;
+    waited = 0;
+    while (waited < 400 && !sf_ref_model::quiet()) begin
+      @(posedge clk);
+      waited++;
+    end
+    foreach (reused[i])
+      if (!sf_ref_model::region_recorded(reused[i]))
+        fail($sformatf("model did not record region %h after its answer", reused[i]));
+    cycles(2 * sf_ref_model::settle);
+    expect_all(reused, 1'b1, "read of a region recorded through a reused probe entry");
     quiesce();
   endtask
 
@@ -1281,9 +1667,14 @@ module sf_tb;
     watchdog_cycles = 60000;
     start_up();
     info("exhaust tracker");
-    exhaust_tracker();
+    exhaust_tracker(1'b0);
+    exhaust_tracker(1'b1);
+    info("exhaust tracker ahead");
+    exhaust_tracker_ahead();
     info("exhaust probes");
     exhaust_probes();
+    info("exhaust probe reuse");
+    exhaust_probe_reuse();
     info("exhaust snoop credits");
     exhaust_snoop_credits();
     info("exhaust decision credits");
@@ -1304,6 +1695,10 @@ module sf_tb;
   task automatic test_core_reset();
     region_t     kept;
     region_t     other;
+    int          held_dec_credit;
+    int          held_gnt_credit;
+    longint      start_decisions;
+    longint      start_grants;
     logic [31:0] data;
     logic [1:0]  answer;
     packet_t     packet;
@@ -1326,6 +1721,8 @@ module sf_tb;
     sync();
     fe_auto = 1'b0;
     la_auto = 1'b0;
+    held_dec_credit = u_monitor.dec_credit;
+    held_gnt_credit = u_monitor.gnt_credit;
     #(0.29);
     rst_n = 1'b0;
     ring_wait(packet, got);
@@ -1360,6 +1757,39 @@ module sf_tb;
     quiesce();
     check_input_credits("after the core reset");
     check_counters("after the core reset");
+
+    // Output credits that the block held at the reset are gone. With every
+    // credit withheld, only the neighbours' new announcements count.
+    if (held_dec_credit == 0 || held_gnt_credit == 0)
+      fail($sformatf("block held %0d decision and %0d grant credits at the core reset, none to lose",
+                     held_dec_credit, held_gnt_credit));
+    start_decisions = decisions_seen;
+    start_grants    = grants_seen;
+    sync();
+    fe_dec_hold = 1'b1;
+    la_gnt_hold = 1'b1;
+    la_snp_hold = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      sync();
+      send_local(20 + i, fresh_region(i % NUM_SLICES));
+      send_remote(3010 + i, fresh_region(i % NUM_SLICES));
+    end
+    cycles(200);
+    if (decisions_seen - start_decisions != fe_dec_depth)
+      fail($sformatf("%0d decisions after the core reset with %0d decision credits",
+                     decisions_seen - start_decisions, fe_dec_depth));
+    if (grants_seen - start_grants != GRANT_BUFFER)
+      fail($sformatf("%0d grants after the core reset with %0d grant credits",
+                     grants_seen - start_grants, GRANT_BUFFER));
+    sync();
+    fe_dec_hold = 1'b0;
+    la_gnt_hold = 1'b0;
+    la_snp_hold = 1'b0;
+    for (int i = 0; i < 12; i++) begin
+      wait_decided(20 + i, 2000);
+      wait_granted(3010 + i, 2000);
+    end
+    quiesce();
 
     // Normal traffic again
     sync();
@@ -1560,6 +1990,53 @@ module sf_tb;
   // ===========================================================================
   // Protocol and parity errors
   // ===========================================================================
+  // A parity error in every way of every slice. Set 231 of every slice is
+  // filled, so all eight ways of each are read under each fault.
+  task automatic parity_every_way();
+    region_t regions [$];
+
+    for (int w = 0; w < WAYS; w++)
+      for (int s = 0; s < NUM_SLICES; s++)
+        regions.push_back(make_region(s, 231, 6000 + w));
+    install_all(regions);
+    expect_all(regions, 1'b1, "read of a full set before the parity errors");
+    quiesce();
+    la_copy_pct = 100;
+
+    // Table macros
+    sf_tb_fault_pkg::table_flip_address = 8'd231;
+    sf_tb_fault_pkg::table_flip_mask    = (64'd1 << 28) | (64'd1 << 60);
+    sf_tb_fault_pkg::table_flip_enable  = 1'b1;
+    foreach (regions[i])
+      sf_ref_model::lookup_fault[sf_ref_model::set_index(regions[i])] = 1'b1;
+    expect_all(regions, 1'b0, "read of a way with a table parity error");
+    sf_ref_model::count_parity += regions.size();
+    cycles(10);
+    sf_tb_fault_pkg::table_flip_enable = 1'b0;
+    foreach (regions[i])
+      sf_ref_model::lookup_fault[sf_ref_model::set_index(regions[i])] = 1'b0;
+    quiesce();
+    expect_all(regions, 1'b1, "read once the table parity error is gone");
+    quiesce();
+
+    // Parity bits in the pseudo-LRU macro
+    sf_tb_fault_pkg::lru_flip_address = 8'd231;
+    sf_tb_fault_pkg::lru_flip_mask    = 32'hffff_ffff;
+    sf_tb_fault_pkg::lru_flip_enable  = 1'b1;
+    foreach (regions[i])
+      sf_ref_model::lookup_fault[sf_ref_model::set_index(regions[i])] = 1'b1;
+    expect_all(regions, 1'b0, "read of a way with a parity bit error");
+    sf_ref_model::count_parity += regions.size();
+    cycles(10);
+    sf_tb_fault_pkg::lru_flip_enable = 1'b0;
+    foreach (regions[i])
+      sf_ref_model::lookup_fault[sf_ref_model::set_index(regions[i])] = 1'b0;
+    quiesce();
+    expect_all(regions, 1'b1, "read once the parity bit error is gone");
+    quiesce();
+    la_copy_pct = 0;
+  endtask
+
   task automatic test_errors();
     region_t region;
     region_t empty;
@@ -1594,6 +2071,19 @@ module sf_tb;
     sync();
     send_response(1, responses[responses.size() - 1].entry, 1'b0);
     cycles(40);
+
+    // A bad completion and a stale response in one slice, up to two cycles
+    // apart, each counted on its own
+    for (int offset = -2; offset <= 2; offset++) begin
+      for (int step = -2; step < NUM_SLICES + 2; step++) begin
+        sync();
+        if (step >= 0 && step < NUM_SLICES)
+          send_completion(step, 40 + step);
+        if (step - offset >= 0 && step - offset < NUM_SLICES)
+          send_response(step - offset, 7, 1'b0);
+      end
+      cycles(40);
+    end
     quiesce();
     check_counters("after protocol errors");
     sync();
@@ -1652,6 +2142,7 @@ module sf_tb;
     send_local(7, region);
     expect_decision(7, 1'b1, "read after the parity errors");
     quiesce();
+    parity_every_way();
     check_counters("after parity errors");
     check_input_credits("at the end");
   endtask
@@ -1668,6 +2159,29 @@ module sf_tb;
     end
     quiesce();
     la_copy_pct = 0;
+  endtask
+
+  // Set 0 and the eight sets one address bit away from it are filled in
+  // every slice, set 0 first, so each macro holds a way pair in both sets of
+  // every pair and every set address bit of every macro is needed to keep
+  // them apart.
+  task automatic lru_address_bits();
+    region_t first [$];
+    region_t rest  [$];
+    region_t all   [$];
+
+    for (int w = 0; w < WAYS; w++)
+      for (int s = 0; s < NUM_SLICES; s++)
+        first.push_back(make_region(s, 0, 800 + w));
+    install_all(first);
+    for (int w = 0; w < WAYS; w++)
+      for (int b = 0; b < SET_BITS; b++)
+        for (int s = 0; s < NUM_SLICES; s++)
+          rest.push_back(make_region(s, 1 << b, 900 + 16 * b + w));
+    install_all(rest);
+    all = {first, rest};
+    expect_all(all, 1'b1, "read of a full set beside sets one address bit away");
+    quiesce();
   endtask
 
   task automatic test_lru();
@@ -1717,6 +2231,7 @@ module sf_tb;
         verify_set(members);
     end
     verify_set(members);
+    lru_address_bits();
     check_counters("after the replacement run");
     check_input_credits("at the end");
   endtask
