@@ -30,6 +30,28 @@ The survivors point at cases that no run reaches: a probe entry reused after
 a cancel, more than four probe responses waiting in one slice, a high
 tracker entry of one slice, grant credits held across a core reset, a
 parity error in one particular way, one stuck macro address bit, and two
-reads of a new region in consecutive cycles. Each gets a directed case in
-the bench. The item stays in ``signoff/pending`` with its figure until the
-check passes.
+reads of a new region in consecutive cycles. Each got a directed case in
+the bench, written to cover its whole class (every tracker entry of every
+slice, every way's parity, every macro address bit) rather than the one
+instance drawn. The check was then run again on both levels.
+
+.. code-block:: text
+
+   sf_top    FAIL  mutants  2 of 3 items passed, 414 s
+             fail pending/*: nothing fails under the pending row sf_top:mutants
+   sf_slice  PASS  mutants  2 of 2 items passed, 212 s
+
+=========  ==================  ==================
+Level      Before (all)        After (all)
+=========  ==================  ==================
+sf_top     20 of 30            28 of 30
+sf_slice   not run             passed
+=========  ==================  ==================
+
+The top's only failure after the change was the pending row itself, which
+was then removed. Two survivors remain at the top: the reset of the grant
+pin credit counter held inactive, and the test-mode reset bypass of the
+ring reset synchronizer held on. The second changes nothing that a
+functional run can see, because in functional use the bypass only releases
+the ring reset two ring cycles earlier, and the node waits 16 cycles before
+its first credit in either case.
