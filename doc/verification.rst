@@ -162,7 +162,7 @@ the workload. Those races are covered by the directed runs.
 ======
 
 The runs and what each of them checks are listed below. All twelve take
-about 12 seconds together with the full design.
+about 14 seconds together with the full design.
 
 =====================  =========================================================
 Plusargs               Checks
@@ -201,11 +201,15 @@ Plusargs               Checks
                        entry, with the region never recorded; three reads of a
                        new region in consecutive cycles in every slice, with one
                        probe
-``+test=grant_order``  a grant waiting while the 8 initial grant credits
-                       arrive one every 6 cycles, which leaves after the
-                       first and is released by none of them; no probe for a
-                       region while its grant is held; grants of several
-                       slices released strictly in sending order
+``+test=grant_order``  a grant waiting while the 8 initial grant credits arrive
+                       one every 6 cycles, which leaves after the first and is
+                       released by none of them; no probe for a region while its
+                       grant is held; grants of several slices released strictly
+                       in sending order; 8 grants of one slice filling the grant
+                       buffer and then freed, each region probing again
+                       afterwards, repeated 7 times in every slice with a round
+                       of two grants in between, so that the slice's grant order
+                       queue is full at each of its positions
 ``+test=exhaust``      tracker full in every slice, each entry with a region of
                        its own (exactly ``TRACKER_DEPTH`` BYPASS, then SNOOP),
                        then a remote request to the region of every entry, whose
@@ -294,12 +298,17 @@ The following points are known.
   stops.
 * Races that the pins cannot order are not predicted but are still held to
   the ownership rules, as described in section 4.
-* Two mutants that the sign-off mutant check can draw change nothing that a
-  run can see. A lost reset on the pin register of ``n_gnt_credit`` changes
-  only a pulse sampled in the last cycle of the synchronized core reset, and
-  a link agent that shares the core reset and waits 16 cycles before its
-  first pulse never sends one there. The test-mode bypass of the ring reset
-  synchronizer, held on, makes the ring node enter reset one ring edge
-  earlier and leave it two edges earlier. The interface bounds the first
-  ring credit only from below, and no ring request can reach the core side
-  during its hold, so both timings are correct at the pins.
+* Some mutants that the sign-off mutant check can draw change nothing that
+  a run can see. A lost reset on the pin register of ``n_gnt_credit``
+  changes only a pulse sampled in the last cycle of the synchronized core
+  reset, and a link agent that shares the core reset and waits 16 cycles
+  before its first pulse never sends one there. The test-mode bypass of the
+  ring reset synchronizer, held on, makes the ring node enter reset one ring
+  edge earlier and leave it two edges earlier. The interface bounds the
+  first ring credit only from below, and no ring request can reach the core
+  side during its hold, so both timings are correct at the pins. A lost
+  reset on a slice's protocol error pulse changes it only in the first cycle
+  of the slice reset, while the counter at the top is already held in reset.
+* The slot arbiter's preference between a local and a remote request that
+  reach a slice together is not checked, because the interface allows
+  either order and states no rate for two streams into one slice.

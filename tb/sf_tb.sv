@@ -1106,6 +1106,52 @@ module sf_tb;
     cycles(30);
   endtask
 
+  // Eight grants of one slice fill the link agent's buffer, and each is
+  // freed in turn. A round of two grants in between moves the slice's grant
+  // order queue on by one entry, so the full queue is seen at each of its
+  // positions in every slice.
+  task automatic grant_order_full();
+    region_t regions [$];
+    bit      verdicts[$];
+    int      entries [$];
+    int      remote_tag;
+    longint  start;
+    remote_tag = 1000;
+    la_copy_pct = 100;
+    for (int s = 0; s < NUM_SLICES; s++)
+      for (int round = 0; round < RECALL_DEPTH - 1; round++) begin
+        regions.delete();
+        for (int i = 0; i < GRANT_BUFFER; i++) begin
+          regions.push_back(fresh_region(s));
+          sync();
+          send_remote(remote_tag + i, regions[i]);
+        end
+        for (int i = 0; i < GRANT_BUFFER; i++)
+          expect_grant(remote_tag + i, 1'b0, "remote request that fills the grant buffer");
+        remote_tag += GRANT_BUFFER;
+        free_grants(GRANT_BUFFER);
+        start = cycle;
+        read_all(regions, verdicts, entries);
+        cycles(30);
+        foreach (regions[i])
+          if (probes_for(regions[i], start) != 1)
+            fail($sformatf("region %h sent %0d probes after its grant was freed from a full buffer",
+                           regions[i], probes_for(regions[i], start)));
+
+        // Two grants at once move the queue by one entry
+        for (int i = 0; i < 2; i++) begin
+          sync();
+          send_remote(remote_tag + i, fresh_region(s));
+        end
+        for (int i = 0; i < 2; i++)
+          wait_granted(remote_tag + i);
+        remote_tag += 2;
+        free_grants(2);
+        quiesce();
+      end
+    la_copy_pct = 0;
+  endtask
+
   task automatic test_grant_order();
     region_t first;
     region_t second;
@@ -1113,7 +1159,7 @@ module sf_tb;
     region_t held [3];
     bit      recalled;
 
-    watchdog_cycles = 20000;
+    watchdog_cycles = 40000;
     la_gnt_wait = 420;
     la_gnt_gap  = 6;
     la_gnt_hold = 1'b1;
@@ -1178,6 +1224,7 @@ module sf_tb;
         expect_no_probe(held[j], 20 + j, "read of a region whose grant is younger");
       expect_probe(held[i], 30 + i, "read of the region whose grant was freed");
     end
+    grant_order_full();
     la_gnt_hold = 1'b0;
     quiesce();
     check_counters("after the grant order run");
