@@ -51,6 +51,15 @@ endef
 SLICE     := $(BUILD)/sf_slice
 SLICE_RTL := $(call design_files,designs/sf_slice.json)
 SLICE_SDC := constraints/sf_slice_func.sdc
+SLICE_SHIFT_SDC := constraints/sf_slice_shift.sdc
+
+# Views that the GDS is streamed with. The fakeram macros have no layout
+# and stay empty cells.
+LEF_DIR    := $(PLATFORM_DIR)/lef
+SLICE_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+              $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_256x32.lef
+CELL_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 SLICE_SYNTH_KEY     := $(call key,sf_slice $(PERIOD_PS) $(SLICE_RTL) $(YOSYS_VERSION) $(FLOW_HOME), \
                          flow/synth.tcl $(COMMON_TCL) $(SLICE_RTL) $(ABC_SCRIPT))
@@ -62,6 +71,20 @@ SLICE_PLACE_KEY     := $(call key,$(SLICE_PDN_KEY) $(SLICE_SDC), \
                          flow/slice/place.tcl flow/common/scan_stitch.tcl $(TIMING_TCL) \
                          $(SLICE_SDC) $(SIGNOFF_SDC) $(PLATFORM_DIR)/setRC.tcl)
 SLICE_PICTURE_KEY   := $(call key,$(SLICE_PLACE_KEY), \
+                         flow/common/picture.tcl)
+SLICE_CTS_KEY       := $(call key,$(SLICE_PLACE_KEY), \
+                         flow/slice/cts.tcl flow/common/summary.tcl $(TIMING_TCL) \
+                         $(SLICE_SDC) $(SIGNOFF_SDC))
+SLICE_ROUTE_KEY     := $(call key,$(SLICE_CTS_KEY), \
+                         flow/slice/route.tcl flow/common/summary.tcl $(TIMING_TCL) \
+                         $(SLICE_SDC) $(SIGNOFF_SDC))
+SLICE_FINAL_KEY     := $(call key,$(SLICE_ROUTE_KEY), \
+                         flow/slice/final.tcl flow/slice/report.tcl flow/common/summary.tcl $(TIMING_TCL) \
+                         $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SIGNOFF_SDC) $(PLATFORM_DIR)/rcx_patterns.rules)
+SLICE_GDS_KEY       := $(call key,$(SLICE_FINAL_KEY), \
+                         $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py \
+                         $(FLOW_HOME)/util/generate_klayout_tech.py $(CELL_GDS))
+SLICE_ROUTED_PICTURE_KEY := $(call key,$(SLICE_FINAL_KEY), \
                          flow/common/picture.tcl)
 
 $(SLICE)/synth.$(SLICE_SYNTH_KEY).done:
@@ -92,13 +115,58 @@ $(SLICE)/picture.$(SLICE_PICTURE_KEY).done: $(SLICE)/place.$(SLICE_PLACE_KEY).do
 	  ODB=$(SLICE)/4_place.odb PNG=$(SLICE)/4_place.png \
 	  openroad -no_init -exit flow/common/picture.tcl)
 
+$(SLICE)/cts.$(SLICE_CTS_KEY).done: $(SLICE)/place.$(SLICE_PLACE_KEY).done
+	$(call run_stage,sf_slice clock tree,$(SLICE)/logs/4_cts.log,$(SLICE)/cts, \
+	  OUT_DIR=$(SLICE) SDC=$(SLICE_SDC) openroad -no_init -exit flow/slice/cts.tcl)
+	@cat $(SLICE)/cts_summary.rpt
+
+$(SLICE)/route.$(SLICE_ROUTE_KEY).done: $(SLICE)/cts.$(SLICE_CTS_KEY).done
+	$(call run_stage,sf_slice routing,$(SLICE)/logs/5_route.log,$(SLICE)/route, \
+	  OUT_DIR=$(SLICE) SDC=$(SLICE_SDC) openroad -no_init -exit flow/slice/route.tcl)
+	@cat $(SLICE)/route_summary.rpt
+
+# Timing is reported on extracted parasitics in each mode, one session each.
+$(SLICE)/final.$(SLICE_FINAL_KEY).done: $(SLICE)/route.$(SLICE_ROUTE_KEY).done
+	$(call run_stage,sf_slice final,$(SLICE)/logs/6_final.log,$(SLICE)/final, \
+	  { OUT_DIR=$(SLICE) openroad -no_init -exit flow/slice/final.tcl && \
+	    OUT_DIR=$(SLICE) MODE=func SDC=$(SLICE_SDC) \
+	      openroad -no_init -exit flow/slice/report.tcl && \
+	    OUT_DIR=$(SLICE) MODE=shift SDC=$(SLICE_SHIFT_SDC) \
+	      openroad -no_init -exit flow/slice/report.tcl; })
+	@cat $(SLICE)/final_summary_func.rpt $(SLICE)/final_summary_shift.rpt
+
+# The technology file lists the LEFs relative to the DEF's folder, where
+# KLayout looks for them, or the GDS loses its vias.
+$(SLICE)/gds.$(SLICE_GDS_KEY).done: $(SLICE)/final.$(SLICE_FINAL_KEY).done
+	$(call run_stage,sf_slice GDS,$(SLICE)/logs/6_gds.log,$(SLICE)/gds, \
+	  { $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	      --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(SLICE)/klayout.lyt \
+	      --lef-files $(SLICE_LEFS) --reference-dir $(SLICE) && \
+	    GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	      -rd design_name=sf_slice -rd in_def=$(SLICE)/6_final.def \
+	      -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= \
+	      -rd tech_file=$(SLICE)/klayout.lyt -rd out_file=$(SLICE)/6_final.gds \
+	      -r $(FLOW_HOME)/util/def2stream.py; })
+
+$(SLICE)/routed_picture.$(SLICE_ROUTED_PICTURE_KEY).done: $(SLICE)/final.$(SLICE_FINAL_KEY).done
+	$(call run_stage,sf_slice routed picture,$(SLICE)/logs/6_final_picture.log,$(SLICE)/routed_picture, \
+	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(SLICE)/.xdg \
+	  ODB=$(SLICE)/6_final.odb PNG=$(SLICE)/6_final.png \
+	  openroad -no_init -exit flow/common/picture.tcl)
+
 .PHONY: slice_synth slice_floorplan slice_pdn slice_place slice_picture slice
-slice_synth:     $(SLICE)/synth.$(SLICE_SYNTH_KEY).done
-slice_floorplan: $(SLICE)/floorplan.$(SLICE_FLOORPLAN_KEY).done
-slice_pdn:       $(SLICE)/pdn.$(SLICE_PDN_KEY).done
-slice_place:     $(SLICE)/place.$(SLICE_PLACE_KEY).done
-slice_picture:   $(SLICE)/picture.$(SLICE_PICTURE_KEY).done
-slice:           slice_place slice_picture
+.PHONY: slice_cts slice_route slice_final slice_gds slice_routed_picture
+slice_synth:          $(SLICE)/synth.$(SLICE_SYNTH_KEY).done
+slice_floorplan:      $(SLICE)/floorplan.$(SLICE_FLOORPLAN_KEY).done
+slice_pdn:            $(SLICE)/pdn.$(SLICE_PDN_KEY).done
+slice_place:          $(SLICE)/place.$(SLICE_PLACE_KEY).done
+slice_picture:        $(SLICE)/picture.$(SLICE_PICTURE_KEY).done
+slice_cts:            $(SLICE)/cts.$(SLICE_CTS_KEY).done
+slice_route:          $(SLICE)/route.$(SLICE_ROUTE_KEY).done
+slice_final:          $(SLICE)/final.$(SLICE_FINAL_KEY).done
+slice_gds:            $(SLICE)/gds.$(SLICE_GDS_KEY).done
+slice_routed_picture: $(SLICE)/routed_picture.$(SLICE_ROUTED_PICTURE_KEY).done
+slice:                slice_picture slice_gds slice_routed_picture
 
 # -----------------------------------------------------------------------------
 # Top
@@ -119,6 +187,9 @@ $(TOP)/synth.$(TOP_SYNTH_KEY).done:
 .PHONY: top_synth top
 top_synth: $(TOP)/synth.$(TOP_SYNTH_KEY).done
 top:       top_synth
+
+# Abstract of the slice, floorplan, power grid and placement of the top
+include flow/top/top.mk
 
 # -----------------------------------------------------------------------------
 # Restarts

@@ -49,6 +49,12 @@ model = ["tb/sf_tb_fault_pkg.sv", "tb/models/fakeram_256x64.v"]
 name  = "fakeram7_256x32"
 model = ["tb/sf_tb_fault_pkg.sv", "tb/models/fakeram7_256x32.v"]
 
+# Test pins
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode selects the reset bypass in the top's reset synchronizer and reaches no logic in the slice"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -37,6 +37,11 @@ buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 global_placement -timing_driven -routability_driven -density 0.60
 
 # -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+source flow/common/scan_stitch.tcl
+
+# -----------------------------------------------------------------------------
 # Electrical repair
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
