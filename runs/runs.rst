@@ -8,12 +8,16 @@ Runs
 
 Each row is one run that decided something. Slack is at SS with 5% OCV and
 the specification's uncertainty; before the clock tree the clocks are
-ideal. A dash marks a figure that the stage does not produce yet.
+ideal. Hold is the fast corner's. Area is the standard-cell area after
+synthesis and the design area, macros and slices included, after
+placement. A dash marks a figure that the stage does not produce yet.
 
 =====  ==========  ============  ========  =======  ======  ========  =====  ============  ============================
 Run    Level       Stage         WNS (ps)  TNS      Hold    Overflow  DRC    Area (um2)    Record
 =====  ==========  ============  ========  =======  ======  ========  =====  ============  ============================
-r01    sf_slice    synthesis     --        --       --      --        --     2,440 cells   ``r01_tracker_depth.rst``
-r02    sf_slice    placement     +127      0        --      --        --     6,013 design  ``r02_slice_placement.rst``
+r01    sf_slice    synthesis     --        --       --      --        --     2,440         ``r01_tracker_depth.rst``
+r02    sf_slice    placement     +127      0        --      --        --     6,013         ``r02_slice_placement.rst``
 r03    sf_top      bench         --        --       --      --        --     --            ``r03_bench_and_mutants.rst``
+r04    sf_top      placement     +6.2      0        --      --        --     98,061        ``r04_top_placement.rst``
+r05    sf_slice    clock tree    +50.8     0        +9.8    --        --     --            ``r05_slice_scan_cts.rst``
 =====  ==========  ============  ========  =======  ======  ========  =====  ============  ============================

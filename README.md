@@ -9,29 +9,40 @@ for ownership, with the grant held until every bypassed read to the region
 has completed. The block is built in ASAP7 at 0.9 GHz as eight identical
 hardened slices (`sf_slice`) under a shared top (`sf_top`).
 
-![Placed slice](runs/sf_slice_place.png)
+![Placed top with eight slices](runs/sf_top_place.png)
 
-The block is not signed off. It is placed at both levels; clock trees,
-routing, GDS and the sign-off run at full size are the next work.
+The block is not signed off. Both levels are placed at full size, and the
+slice has its scan chains and clock tree; routing, GDS, the flat timing run
+and the sign-off run at every level are the next work.
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`).
+Each figure names the run that made it (records in `runs/`, all from commit
+f92fa9c or earlier).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Decision latency, worst slice | 10 cycles | 8 cycles | bench `latency`, sign-off bench check, r03 |
+| Decision latency, worst slice | 10 cycles | 8 cycles | bench `latency`, r03 |
 | Local requests per cycle | 0.99 | 1.000 | bench `workload`, r03 |
 | Remote requests per cycle | 0.99 | 1.000 | bench `workload`, r03 |
-| Slice cells, placed | about 21,000 | 15,557 | slice placement, r02 |
-| Top cells of its own, synthesized | about 11,000 | 14,872 | top synthesis, r02 |
-| Slice setup slack at SS, placed, ideal clocks | 0 ps (5% of the period in this phase) | +127 ps | slice placement, r02 |
-| Slice starting utilization | 53% | 53.0% | slice floorplan, r02 |
-| Slice outline | near 1.3:1 | 120.3 x 92.9 um core (1.295) | slice floorplan, r02 |
-| SLVT share, slice | at most 28% | 12.1% (placed) | slice placement, r02 |
-| Insertion delay, skew | 590 ps, 100 ps | not yet built | -- |
+| Mutants caught, all / control | 85% / 70% | top 28 of 30 / 20 of 20, slice 29 of 30 / 19 of 20 | r03 |
+| Slice cells, placed | about 21,000 | 15,557 | r02 |
+| Top cells of its own, placed | about 11,000 | 16,020 | r04 |
+| Block cells, placed | about 179,000 | about 140,500 | r02, r04 |
+| Setup slack at SS, placed, ideal clocks | -55 ps at worst in this phase | slice +127 ps, top +6.2 ps | r02, r04 |
+| Slice setup and hold after the clock tree | 0 ps | setup +50.8 ps (SS), hold +9.8 ps (FF) | r05 |
+| Slice starting utilization | 53% | 53.0% | r02 |
+| Slice outline | near 1.3:1 | 120.3 x 92.9 um core (1.295) | r02 |
+| SLVT share | at most 28% | slice 12.1%, top 6.8% | r02, r04 |
+| Scan shift, slice chains | every chain | 4 chains of 1,061 to 1,062 flops pass | r05 |
+| Insertion delay, skew, slice alone | 590 ps, 100 ps (flat) | 264.2 ps, 59.8 ps | r05 |
+| Insertion delay, skew, flat | 590 ps, 100 ps | not yet measured | -- |
 | Static IR drop | 1.0% slice, 2.0% top | not yet run | -- |
 | Sign-off, slice and top | SIGNOFF PASS | not yet run in full | -- |
+
+The block is smaller than the planned 179,000 cells: even at the largest
+accepted tracker depth of 48 the slice synthesizes to 14,837 cells. No
+logic was added to reach a size.
 
 ## Layout of the repository
 
