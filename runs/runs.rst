@@ -20,4 +20,5 @@ r02    sf_slice    placement     +127      0        --      --        --     6,0
 r03    sf_top      bench         --        --       --      --        --     --            ``r03_bench_and_mutants.rst``
 r04    sf_top      placement     +6.2      0        --      --        --     98,061        ``r04_top_placement.rst``
 r05    sf_slice    clock tree    +50.8     0        +9.8    --        --     --            ``r05_slice_scan_cts.rst``
+r06    sf_slice    placement     +140.3    0        --      --        --     --            ``r06_sram_column_gap.rst``
 =====  ==========  ============  ========  =======  ======  ========  =====  ============  ============================

@@ -13,8 +13,13 @@ read_db $out_dir/5_route.odb
 # Fill
 # -----------------------------------------------------------------------------
 # Plain fillers only, because decap cells placed after routing can break
-# the spacing to wires already on M1.
-set fill_cells [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]
+# the spacing to wires already on M1. Each flavour brings its own, so that
+# a gap takes the implant of its neighbours.
+set fill_cells {}
+foreach flavour $vt_flavours {
+    set tag [dict get $vt_suffix $flavour]
+    lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -152,9 +152,15 @@ set table_width  [expr {double([$table_master getWidth]) / $dbu}]
 set table_height [expr {double([$table_master getHeight]) / $dbu}]
 set right_column [expr {$core_right - $table_width}]
 
+# The upper SRAM of a column stands 2.16 um above the lower one. Abutted,
+# its lowest pin (rd_out[0], 48 nm above its edge) can only be reached on
+# M4 against the lower macro's obstruction, which the router reports as a
+# spacing violation that it never clears.
+set column_gap 2.160
+
 foreach name $table_srams index {0 1 2 3} {
     set row [expr {$index % 2}]
-    set y [expr {$core_bottom + $row * $table_height}]
+    set y [expr {$core_bottom + $row * ($table_height + $column_gap)}]
     if {$index < 2} {
         place_macro -macro_name $name -location [list $core_left $y] -orientation MY -exact
     } else {
