@@ -17,8 +17,8 @@ and the sign-off run at every level are the next work.
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`, all from commit
-f92fa9c or earlier).
+Each figure names the run that made it (records in `runs/`). The clock tree
+figures of r05 come from the placement before the SRAM column gap of r06.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -29,7 +29,7 @@ f92fa9c or earlier).
 | Slice cells, placed | about 21,000 | 15,557 | r02 |
 | Top cells of its own, placed | about 11,000 | 16,020 | r04 |
 | Block cells, placed | about 179,000 | about 140,500 | r02, r04 |
-| Setup slack at SS, placed, ideal clocks | -55 ps at worst in this phase | slice +127 ps, top +6.2 ps | r02, r04 |
+| Setup slack at SS, placed, ideal clocks | -55 ps at worst in this phase | slice +140.3 ps, top +6.2 ps | r06, r04 |
 | Slice setup and hold after the clock tree | 0 ps | setup +50.8 ps (SS), hold +9.8 ps (FF) | r05 |
 | Slice starting utilization | 53% | 53.0% | r02 |
 | Slice outline | near 1.3:1 | 120.3 x 92.9 um core (1.295) | r02 |
