@@ -21,4 +21,5 @@ r03    sf_top      bench         --        --       --      --        --     -- 
 r04    sf_top      placement     +6.2      0        --      --        --     98,061        ``r04_top_placement.rst``
 r05    sf_slice    clock tree    +50.8     0        +9.8    --        --     --            ``r05_slice_scan_cts.rst``
 r06    sf_slice    placement     +140.3    0        --      --        --     --            ``r06_sram_column_gap.rst``
+r07    sf_top      placement     +9.6      0        --      --        --     --            ``r07_top_pin_registers.rst``
 =====  ==========  ============  ========  =======  ======  ========  =====  ============  ============================

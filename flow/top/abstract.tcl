@@ -37,7 +37,7 @@ foreach net [$block getNets] {
 puts "abstract: [$block getName] from $slice_db, corner $corner, routed $routed"
 
 # -----------------------------------------------------------------------------
-# Parasitics
+# Parasitics of a routed slice
 # -----------------------------------------------------------------------------
 # They come ahead of the constraints, because the port budgets are measured
 # from the clock arrivals when the SDC is read.
@@ -47,8 +47,6 @@ if {$routed} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $out_dir/sf_slice_$corner.spef
     read_spef $out_dir/sf_slice_$corner.spef
-} else {
-    estimate_parasitics -placement
 }
 
 # -----------------------------------------------------------------------------
@@ -72,8 +70,14 @@ close $channel
 
 set ::clock_tree_built $routed
 read_sdc $view_sdc
+
+# A placed slice has no clock tree, and its clock stays ideal only if the
+# wire estimate comes after the clocks are defined. Otherwise the model gets
+# the unbuffered clock net as its internal clock latency.
 if {$routed} {
     set_propagated_clock [all_clocks]
+} else {
+    estimate_parasitics -placement
 }
 
 # The top derates and adds uncertainty to the slice's arcs itself, so the

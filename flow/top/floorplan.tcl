@@ -176,70 +176,11 @@ foreach name [lsort -dictionary $flops] {
 puts "floorplan: $swapped scan flops swapped, $kept synchronizer flops kept"
 
 # -----------------------------------------------------------------------------
-# Pin registers
-# -----------------------------------------------------------------------------
-# The registers of the south and north pins are held in the middle of their
-# edge strip, by the pins. A pin register is a flop on the port's own net,
-# or a flop behind the inverter or buffer that drives an output port.
-proc pin_registers {block pattern} {
-    set registers {}
-    foreach bterm [$block getBTerms] {
-        if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-            continue
-        }
-        foreach iterm [[$bterm getNet] getITerms] {
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] isSequential]} {
-                lappend registers $inst
-                continue
-            }
-            if {![$iterm isOutputSignal] || ![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
-                continue
-            }
-            foreach input [$inst getITerms] {
-                if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
-                    continue
-                }
-                foreach driver [[$input getNet] getITerms] {
-                    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isSequential]} {
-                        lappend registers $inst [$driver getInst]
-                    }
-                }
-            }
-        }
-    }
-    return [lsort -unique $registers]
-}
-
-set halo_x 1.0
-set halo_y 2.0
-set strip_span 120.0
-set core_box   [$block getCoreArea]
-set core_y0    [expr {double([$core_box yMin]) / $dbu}]
-set core_y1    [expr {double([$core_box yMax]) / $dbu}]
-set strip_x0   [expr {$die_w / 2 - $strip_span / 2}]
-set strip_x1   [expr {$die_w / 2 + $strip_span / 2}]
-set strips [list \
-    south [list s_* $core_y0 [expr {$south_y - $halo_y}]] \
-    north [list n_* [expr {$north_y + $slice_h + $halo_y}] $core_y1]]
-foreach {edge strip} $strips {
-    lassign $strip pattern y0 y1
-    set region [odb::dbRegion_create $block ${edge}_pin_registers]
-    odb::dbBox_create $region [expr {round($strip_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($strip_x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-    set group [odb::dbGroup_create $region ${edge}_pin_registers]
-    set members [pin_registers $block $pattern]
-    foreach inst $members {
-        $group addInst $inst
-    }
-    puts [format "floorplan: %d %s pin registers and drivers held in (%.2f %.2f) (%.2f %.2f)" \
-        [llength $members] $edge $strip_x0 $y0 $strip_x1 $y1]
-}
-
-# -----------------------------------------------------------------------------
 # Rows, halos and taps
 # -----------------------------------------------------------------------------
 # The halo is wider on the pin edges, to keep pin access to the slices clear.
+set halo_x 1.0
+set halo_y 2.0
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $halo_x -halo_width_y $halo_y
 

@@ -47,6 +47,85 @@ buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 global_placement -timing_driven -density 0.50
 
 # -----------------------------------------------------------------------------
+# Pin registers
+# -----------------------------------------------------------------------------
+# Global placement pulls the registers of the south and north pins toward
+# the spine, where their loads are. Each is moved back under its pin, to the
+# middle of its edge strip, and legalized there. A pin register is a flop
+# reached from the port through buffers and inverters only, and those
+# buffers and inverters move with it.
+proc pin_registers {pattern} {
+    set registers [dict create]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set nets [list [$bterm getNet]]
+        set seen [dict create]
+        while {[llength $nets] > 0} {
+            set next {}
+            foreach net $nets {
+                dict set seen [$net getName] 1
+                foreach iterm [$net getITerms] {
+                    set inst   [$iterm getInst]
+                    set master [$inst getMaster]
+                    if {[$master isSequential]} {
+                        dict set registers [$inst getName] $pin_x
+                    } elseif {[regexp {^(INV|BUF)} [$master getName]]} {
+                        dict set registers [$inst getName] $pin_x
+                        foreach other [$inst getITerms] {
+                            set other_net [$other getNet]
+                            if {[[$other getMTerm] getSigType] eq "SIGNAL" && $other_net ne "NULL" &&
+                                ![dict exists $seen [$other_net getName]]} {
+                                lappend next $other_net
+                            }
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return $registers
+}
+
+set block  [ord::get_db_block]
+set row_h  [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo_y [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+set slice_y0 {}
+set slice_y1 {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sf_slice"} {
+        lappend slice_y0 [[$inst getBBox] yMin]
+        lappend slice_y1 [[$inst getBBox] yMax]
+    }
+}
+set core [$block getCoreArea]
+set south_y [expr {([$core yMin] + [tcl::mathfunc::min {*}$slice_y0] - $halo_y) / 2}]
+set north_y [expr {([$core yMax] + [tcl::mathfunc::max {*}$slice_y1] + $halo_y) / 2}]
+
+foreach {pattern strip_y} [list s_* $south_y n_* $north_y] {
+    set y [expr {[$core yMin] + ($strip_y - [$core yMin]) / $row_h * $row_h}]
+    set registers [pin_registers $pattern]
+    dict for {name pin_x} $registers {
+        set inst [$block findInst $name]
+        $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y
+    }
+    puts "place: [dict size $registers] pin registers and drivers of $pattern moved under their pins"
+}
+
+# -----------------------------------------------------------------------------
+# Scan input ties
+# -----------------------------------------------------------------------------
+# Each scan input stays tied low until the chains are stitched. A tie of the
+# floorplan stage serves 16 flops across the die, so every load now gets a
+# tie of its own beside it.
+repair_tie_fanout -separation 1.0 */$tie_low_cell/L
+detailed_placement
+
+# -----------------------------------------------------------------------------
 # Electrical repair
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement

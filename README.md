@@ -27,13 +27,13 @@ figures of r05 come from the placement before the SRAM column gap of r06.
 | Remote requests per cycle | 0.99 | 1.000 | bench `workload`, r03 |
 | Mutants caught, all / control | 85% / 70% | top 28 of 30 / 20 of 20, slice 29 of 30 / 19 of 20 | r03 |
 | Slice cells, placed | about 21,000 | 15,557 | r02 |
-| Top cells of its own, placed | about 11,000 | 16,020 | r04 |
-| Block cells, placed | about 179,000 | about 140,500 | r02, r04 |
-| Setup slack at SS, placed, ideal clocks | -55 ps at worst in this phase | slice +140.3 ps, top +6.2 ps | r06, r04 |
+| Top cells of its own, placed | about 11,000 | 19,886 | r07 |
+| Block cells, placed | about 179,000 | about 144,400 | r02, r07 |
+| Setup slack at SS, placed, ideal clocks | -55 ps at worst in this phase | slice +140.3 ps, top +9.6 ps | r06, r07 |
 | Slice setup and hold after the clock tree | 0 ps | setup +50.8 ps (SS), hold +9.8 ps (FF) | r05 |
 | Slice starting utilization | 53% | 53.0% | r02 |
 | Slice outline | near 1.3:1 | 120.3 x 92.9 um core (1.295) | r02 |
-| SLVT share | at most 28% | slice 12.1%, top 6.8% | r02, r04 |
+| SLVT share | at most 28% | slice 12.1%, top 5.5% | r02, r07 |
 | Scan shift, slice chains | every chain | 4 chains of 1,061 to 1,062 flops pass | r05 |
 | Insertion delay, skew, slice alone | 590 ps, 100 ps (flat) | 264.2 ps, 59.8 ps | r05 |
 | Insertion delay, skew, flat | 590 ps, 100 ps | not yet measured | -- |
