@@ -34,6 +34,12 @@ SLVT share                      6.8%        5.5%
    9.6    13     test_mode   cfg_install_enable$_SDFFE_PN1P_/D
 
 The worst paths still start at ``test_mode``, which the flow leaves free.
+With ``scan_en`` and ``test_mode`` at 0, as in the functional mode, the
+worst path runs from the south input queue's read pointer to the
+``s_lreq_credit`` register at +179 ps. Hold at FF before any repair was
++0.3 ps, and a trial global route had no overflow. All these figures rest on
+the abstract of the placed slice, whose clock is ideal, so they are
+estimates.
 The cell count grew by 3,866, mostly buffers that repair inserts on the
 longer runs from the pin strips to the spine. At 19,886 the top is within
 its ceiling of 22,000 but 81% over the planned 11,000, which was not

@@ -187,9 +187,9 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # -----------------------------------------------------------------------------
 # Channel mouths
 # -----------------------------------------------------------------------------
-# The placer fills the ends of the channels with logic, and routing then
-# overflows where the channels meet the spine and the edge strips. Soft
-# blockages keep global placement out of them.
+# The buses turn from the channels into the spine and the edge strips at the
+# channel ends, where logic would take their tracks. Soft blockages keep
+# global placement out of them, and leave them to repair buffers.
 set mouth_depth 8.0
 foreach row {south north} {
     if {$row eq "south"} {
