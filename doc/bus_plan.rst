@@ -9,18 +9,28 @@ Sphalerite-SF top bus plan
 1 Geometry
 ==========
 
-The top is about 528 um wide and 244 um tall. The slices, about 120 um by 92
-um each, stand in two rows of four with 12 um channels between them and a 40
-um spine between the rows. The outline is derived as follows.
+The top is 537.84 um wide and 254.34 um tall. The slices, 122.42 um by 97.20
+um each, stand in two rows of four with 11.93 um channels between them and a
+39.96 um spine between the rows. The outline was derived from the slice size
+of the first placement and then grew with the slice. The table gives the
+derivation and the size as built.
 
-=================================  ============================  ========
-Item                               Derivation                    Size
-=================================  ============================  ========
-width                              4 x 120 + 3 x 12 + 2 x 6      528 um
-height                             2 x 10 + 2 x 92 + 40          244 um
-centre channel, x                  6 + 2 x 120 to + 12           246-258 um
-spine, y                           10 + 92 to + 40               102-142 um
-=================================  ============================  ========
+=================================  ============================  ========  =================
+Item                               Derivation                    Planned   As built
+=================================  ============================  ========  =================
+slice, width x height              core + 2.16 um, + 4.32 um     120 x 92  122.42 x 97.20 um
+width                              4 x slice + 3 x channel + 2   528 um    537.84 um
+                                   x margin
+height                             2 x margin + 2 x slice +      244 um    254.34 um
+                                   spine
+channel between slices             --                            12 um     11.93 um
+centre channel, x                  between slices 1 and 2        246-258   262.82-274.75 um
+spine, y                           between the rows              102-142   107.19-147.15 um
+=================================  ============================  ========  =================
+
+The south row stands as drawn and the north row is mirrored about the x
+axis (MX), so every slice's pin edge faces the spine. The edge margins are
+6.05 um at the west and east ends and 9.99 um at the south and north edges.
 
 Every slice has its pins on the edge that faces the spine. The south and
 north pin groups sit at the centres of the south and north edges, directly

@@ -22,4 +22,5 @@ r04    sf_top      placement     +6.2      0        --      --        --     98,
 r05    sf_slice    clock tree    +50.8     0        +9.8    --        --     --            ``r05_slice_scan_cts.rst``
 r06    sf_slice    placement     +140.3    0        --      --        --     --            ``r06_sram_column_gap.rst``
 r07    sf_top      placement     +9.6      0        --      --        --     --            ``r07_top_pin_registers.rst``
+r08    sf_slice    sign-off      +87.9     0        +6.5    0         0      11,899        ``r08_slice_routed.rst``
 =====  ==========  ============  ========  =======  ======  ========  =====  ============  ============================

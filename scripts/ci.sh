@@ -24,9 +24,9 @@ step() {
   grep -E "^(PASS|FAIL|OPEN|SIGNOFF|figures)" "$out/$name.log" || true
 }
 
-# Sign-off of the sources: lock, design, bench and mutants
-step top_function   signoff run signoff/sf_top.toml   --only lock,design,bench,mutants --out "$out/sf_top_function"   -j "${THREADS:-8}"
-step slice_function signoff run signoff/sf_slice.toml --only lock,design,bench,mutants --out "$out/sf_slice_function" -j "${THREADS:-8}"
+# Sign-off of the sources: lock, design, bench, coverage and mutants
+step top_function   signoff run signoff/sf_top.toml   --only lock,design,bench,coverage,mutants --out "$out/sf_top_function"   -j "${THREADS:-8}"
+step slice_function signoff run signoff/sf_slice.toml --only lock,design,bench,coverage,mutants --out "$out/sf_slice_function" -j "${THREADS:-8}"
 
 # Slice flow through placement, then its floorplan and scan targets
 step slice_place     make slice_place THREADS="${THREADS:-8}"

@@ -19,9 +19,9 @@ sdc  = ["constraints/sf_top_shift.sdc"]
 # Hardened slice, from its own run
 [[macro]]
 name = "sf_slice"
-lef  = "build/sf_slice/sf_slice.lef"
+lef  = "build/sf_top/abstract/sf_slice.lef"
 gds  = "build/sf_slice/6_final.gds"
-lib  = { slow = "build/sf_slice/sf_slice_slow.lib", typical = "build/sf_slice/sf_slice_typical.lib", fast = "build/sf_slice/sf_slice_fast.lib" }
+lib  = { slow = "build/sf_top/abstract/sf_slice_slow.lib", typical = "build/sf_top/abstract/sf_slice_typical.lib", fast = "build/sf_top/abstract/sf_slice_fast.lib" }
 
 # SRAMs with their corrected models
 [[macro]]

@@ -172,6 +172,11 @@ module sf_tb;
   // ---------------------------------------------------------------------------
   // The ring clock starts at a fraction of a nanosecond that no core period
   // divides, so the two clocks drift against each other.
+  // Register state is arbitrary until the first reset has passed through
+  // the reset registers, and a gate-level run starts from random state, so
+  // the design's assertions are off until the core reset is released.
+  initial $assertoff;
+
   initial begin : core_clock
     real high;
     real low;
@@ -606,6 +611,7 @@ module sf_tb;
     rst_n = 1'b1;
     @(posedge clk);
     core_release = cycle;
+    $asserton;
     wait_input_credits("after the first reset");
     wait_ring_credits("after the first reset");
     cycles(4);

@@ -25,6 +25,19 @@ global_connect
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
+# Net names
+# -----------------------------------------------------------------------------
+# A net that shares its name with an instance (the SRAM clock branch) reads
+# back from SPEF as pins of that instance, and loses its parasitics. Such a
+# net takes a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Final database, DEF and netlist
 # -----------------------------------------------------------------------------
 # These are written before extraction, which drops the router's patches.

@@ -29,19 +29,11 @@ foreach corner {slow fast} {
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
-set report_file $out_dir/final_timing_$mode.rpt
-set channel [open $report_file w]
-puts $channel "mode $mode"
-foreach corner {slow fast} {
-    foreach {check delay} {setup max hold min} {
-        set path [lindex [find_timing_paths -path_delay $delay -scenes $corner] 0]
-        puts $channel [format "%-5s %-6s worst slack %8.1f ps" $corner $check \
-            [get_property $path slack]]
-    }
-}
-close $channel
+source flow/common/summary.tcl
+write_slack_summary $out_dir/final_summary_$mode.rpt $mode
 
-report_tns -max >> $report_file
+set report_file $out_dir/final_timing_$mode.rpt
+report_tns -max > $report_file
 report_clock_latency -scenes slow >> $report_file
 report_clock_skew -setup -scenes slow >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
