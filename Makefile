@@ -223,29 +223,87 @@ ci:
 	scripts/ci.sh
 
 # -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Every level is built first, the slice is judged before the top, whose
+# check of levels reads the slice's run, and each run covers both modes.
+.PHONY: signoff
+signoff: slice top_gds top_routed_picture
+	signoff run signoff/sf_slice.toml --out $(BUILD)/signoff/sf_slice -j $(THREADS)
+	signoff run signoff/sf_top.toml --out $(BUILD)/signoff/sf_top -j $(THREADS)
+
+# -----------------------------------------------------------------------------
 # Own checks
 # -----------------------------------------------------------------------------
 # What the sign-off command does not measure: scan shift through every chain,
-# the four-state reset simulation, the SLVT share and the clock insertion
-# delay and skew. Each has a planted fault under tests/.
-.PHONY: scan_shift reset_x slvt_share clock_report own_faults
-scan_shift: slice_place
-	scripts/scan_shift.sh $(SLICE)/4_place.odb
+# the four-state reset simulation, the SLVT share, the clock insertion
+# delay and skew, and flat timing across both levels. Each has a planted
+# fault under tests/.
+#
+# The top's checks run on its routed database and netlist with the routed
+# slice below. The top has no routing stage in this Makefile yet, so they
+# fail until TOP_FINAL_ODB and TOP_FINAL_V exist. 'make scan_shift_top
+# TOP_FINAL_ODB=...' runs the flush on an earlier stitched top.
+TOP_FINAL_ODB ?= $(TOP)/6_final.odb
+TOP_FINAL_V   ?= $(TOP)/6_final.v
 
-reset_x: slice_synth top_synth
-	scripts/reset_x.sh $(TOP)/1_synth.v $(SLICE)/1_synth.v
+SLICE_SCAN_CLOCKS := clk:0-3
+TOP_SCAN_CLOCKS   := clk:0-15 w_ring_clk:16
 
-slvt_share: slice_place
-	ODB=$(SLICE)/4_place.odb openroad -no_init -exit scripts/slvt_share.tcl
+.PHONY: scan_shift scan_shift_slice scan_shift_top reset_x slvt_share clock_report own_faults
+scan_shift: scan_shift_slice scan_shift_top
+
+scan_shift_slice: slice_final
+	CLOCKS="$(SLICE_SCAN_CLOCKS)" scripts/scan_shift.sh $(SLICE)/6_final.odb
+
+scan_shift_top: slice_final
+	CLOCKS="$(TOP_SCAN_CLOCKS)" scripts/scan_shift.sh $(TOP_FINAL_ODB) $(SLICE)/6_final.odb
+
+reset_x: slice_final
+	scripts/reset_x.sh $(TOP_FINAL_V) $(SLICE)/6_final.v
+
+# Each level alone, then the whole block with the slice counted once a copy
+slvt_share: slice_final
+	ODB=$(SLICE)/6_final.odb openroad -no_init -exit scripts/slvt_share.tcl
+	ODB=$(TOP_FINAL_ODB) BLOCKS=$(SLICE)/6_final.odb openroad -no_init -exit scripts/slvt_share.tcl
 
 clock_report:
 	ODB=$(SLICE)/4_cts.odb SDC=$(SLICE_SDC) openroad -no_init -exit scripts/clock_report.tcl
 
-own_faults: slice_place
-	tests/scan_shift_fault.sh $(SLICE)/4_place.odb
+# Flat timing and clock of the whole block in sta, from both netlists, with
+# the slice's SPEF read once for each copy. Timing has one session a mode
+# and corner, and 'make -j4 flat_timing FLAT_THREADS=1' runs them side by
+# side. THREADS is left alone for this because it is part of the stage
+# keys. These targets start no stage, and a missing file fails them.
+FLAT           := $(BUILD)/flat
+FLAT_THREADS   ?= $(THREADS)
+TOP_FINAL_SPEF ?= $(TOP)/6_final.spef
+SLICE_COPIES   := $(foreach index,0 1 2 3 4 5 6 7,g_slice[$(index)].u_slice)
+FLAT_INPUTS    := DESIGN=sf_top NETLISTS="$(TOP_FINAL_V) $(SLICE)/6_final.v" \
+                  SPEF="$(TOP_FINAL_SPEF) $(foreach copy,$(SLICE_COPIES),$(copy)=$(SLICE)/6_final.spef)"
+FLAT_SESSIONS  := $(foreach session,func_SS func_FF shift_SS shift_FF,flat_timing_$(session))
+
+.PHONY: flat_timing clock_flat $(FLAT_SESSIONS)
+flat_timing: $(FLAT_SESSIONS)
+
+$(FLAT_SESSIONS): flat_timing_%:
+	@mkdir -p $(FLAT)
+	@rm -f $(FLAT)/$*.rpt
+	@$(FLAT_INPUTS) THREADS=$(FLAT_THREADS) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  SDC=constraints/sf_top_$(word 1,$(subst _, ,$*)).sdc OUT=$(FLAT)/$*.rpt \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1 \
+	  || { if [ -f $(FLAT)/$*.rpt ]; then cat $(FLAT)/$*.rpt; else tail -n 20 $(FLAT)/$*.log; fi; exit 1; }
+	@cat $(FLAT)/$*.rpt
+
+clock_flat:
+	$(FLAT_INPUTS) SDC=constraints/sf_top_func.sdc sta -no_init -no_splash -exit scripts/clock_report.tcl
+
+own_faults: slice_final
+	tests/scan_shift_fault.sh $(SLICE)/6_final.odb
 	tests/reset_x_fault.sh
-	tests/slvt_share_fault.sh $(SLICE)/4_place.odb
+	tests/slvt_share_fault.sh $(SLICE)/6_final.odb
 	tests/clock_report_fault.sh $(SLICE)/4_cts.odb
+	tests/flat_timing_fault.sh $(TOP_FINAL_V) $(TOP_FINAL_SPEF)
 
 # -----------------------------------------------------------------------------
 # Everything

@@ -48,12 +48,34 @@ set_propagated_clock [all_clocks]
 # Brackets in an instance name are escaped for the path search, where they
 # would otherwise read as a bus index. Without SPEF, wires are estimated
 # from placement.
+set unannotated {}
+set unparsed 0
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     foreach entry $::env(SPEF) {
         if {[regexp {^([^=]+)=(.+)$} $entry -> instance file]} {
             read_spef -path [string map {[ \\[ ] \\]} $instance] $file
         } else {
             read_spef $entry
+        }
+    }
+
+    # A copy read under another copy's path, or a net named like an
+    # instance, loses its parasitics without an error. Every net with loads
+    # that is listed as unannotated or partly annotated is counted once,
+    # though the report lists a partly annotated net's loads under its
+    # driver.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    foreach line [split [sta::redirect_string_end] \n] {
+        set name [string trim $line]
+        if {$name eq "" || [regexp {^Found \d+ (partially )?unannotated drivers} $name]} {
+            continue
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            incr unparsed
+        } elseif {[$pin net] ne "NULL" && [llength [sta::net_load_pins [$pin net]]]} {
+            dict set unannotated [get_full_name [[$pin net] highest_connected_net]] 1
         }
     }
 } else {
@@ -169,6 +191,10 @@ if {$count == 0} {
 }
 if {$unclocked} {
     lappend problems "$unclocked sinks have no clock arrival"
+}
+if {[dict size $unannotated] || $unparsed} {
+    lappend problems "[dict size $unannotated] nets with loads lack parasitics,\
+        $unparsed report lines unparsed"
 }
 if {[llength [dict get $kinds flop]] == 0} {
     lappend problems "no flop is clocked by $clock_name"

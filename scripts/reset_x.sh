@@ -1,28 +1,38 @@
 #!/usr/bin/env bash
 # =============================================================================
-# reset_x.sh : four-state reset simulation of the synthesized block
+# reset_x.sh : four-state reset simulation of the block netlists
 # =============================================================================
 set -euo pipefail
 
 netlists=("$@")
 if [ ${#netlists[@]} -eq 0 ]; then
-  netlists=(build/sf_top/1_synth.v build/sf_slice/1_synth.v)
+  netlists=(build/sf_top/6_final.v build/sf_slice/6_final.v)
 fi
 out=${OUT:-build/ownchecks/reset_x}
 stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$out"
+rm -f "$out"/dropped_*.txt
 
 # -----------------------------------------------------------------------------
 # Netlists
 # -----------------------------------------------------------------------------
 # The kit's Verilog models exist in RVT only, and every flavour has the same
 # function, so LVT and SLVT cells are renamed to RVT in the scratch copies.
+# Instances without a single connection (fill, taps, decaps) have no model
+# and are dropped there, and their masters are listed.
 copies=()
 index=0
 for netlist in "${netlists[@]}"; do
   [ -f "$netlist" ] || { echo "reset_x: FAIL, $netlist not found"; exit 1; }
   copy=$out/netlist_$index.v
-  sed -E 's/^( *[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' "$netlist" > "$copy"
+  awk -v dropped="$out/dropped_$index.txt" '
+    /^ *[A-Za-z_][A-Za-z0-9_]* +[^ (]+ +\(\);$/ { count[$1]++; next }
+    { print }
+    END { for (master in count) print master, count[master] > dropped }' "$netlist" \
+    | sed -E 's/^( *[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' > "$copy"
+  if [ -s "$out/dropped_$index.txt" ]; then
+    echo "reset_x: $netlist without $(sort "$out/dropped_$index.txt" | awk '{printf "%s%s %s", (NR > 1 ? ", " : ""), $2, $1}')"
+  fi
   copies+=("$copy")
   index=$((index + 1))
 done

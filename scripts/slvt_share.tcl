@@ -21,6 +21,10 @@ if {[info exists ::env(LIMIT_PCT)]} {
 # taps, fill and decaps are left out. SLVT masters end in _SL. Hardened
 # blocks are counted by copies, and the SRAMs not at all.
 proc count_cells {path} {
+    if {![file exists $path]} {
+        puts "slvt_share: FAIL, $path not found"
+        exit 1
+    }
     set db [odb::dbDatabase_create]
     odb::read_db $db $path
     set block [[$db getChip] getBlock]

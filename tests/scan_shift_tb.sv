@@ -6,15 +6,20 @@
 module scan_shift_tb;
 
   localparam int CHAINS     = `CHAINS;
+  localparam int CLOCKS     = `CLOCKS;
   localparam int MAX_CYCLES = 65536;
   localparam int WINDOW     = 64;
+  localparam int WARM_UP    = 4;
 
   // ---------------------------------------------------------------------------
   // Design in shift mode
   // ---------------------------------------------------------------------------
-  // Every clock port runs on this one clock, every reset is held inactive and
-  // every other input is 0. The port list comes from the netlist.
+  // Each shift clock port takes one bit of clocks, every reset is held
+  // inactive and every other input is 0. The port list comes from the
+  // netlist.
   logic              clock     = 1'b0;
+  logic [CLOCKS-1:0] enable    = '0;
+  wire  [CLOCKS-1:0] clocks    = {CLOCKS{clock}} & enable;
   logic              scan_en   = 1'b1;
   logic              test_mode = 1'b1;
   logic [CHAINS-1:0] scan_in   = '0;
@@ -30,6 +35,10 @@ module scan_shift_tb;
   // Patterns
   // ---------------------------------------------------------------------------
   // Each chain gets its own maximal-length sequence (x^32 + x^22 + x^2 + x + 1).
+  // One phase runs for each shift clock with the others held low, and the
+  // enable changes only while the clock is low. The clock gate model keeps
+  // its latch X until its clock first falls, so each phase starts with a few
+  // cycles that are not recorded.
   logic [31:0]       state [0:CHAINS-1];
   logic [CHAINS-1:0] sent  [0:MAX_CYCLES-1];
   logic [CHAINS-1:0] seen  [0:MAX_CYCLES-1];
@@ -41,21 +50,28 @@ module scan_shift_tb;
       $finish;
     end
 
-    for (int i = 0; i < CHAINS; i++)
-      state[i] = 32'h1234_5679 + 32'h9e37_79b9 * i;
+    for (int phase = 0; phase < CLOCKS; phase++) begin
+      for (int i = 0; i < CHAINS; i++)
+        state[i] = 32'h1234_5679 + 32'h9e37_79b9 * i + 32'h0101_0101 * phase;
 
-    for (int t = 0; t < cycles; t++) begin
       @(negedge clock);
-      for (int i = 0; i < CHAINS; i++) begin
-        scan_in[i] = state[i][31];
-        state[i]   = {state[i][30:0], state[i][31] ^ state[i][21] ^ state[i][1] ^ state[i][0]};
-      end
-      sent[t] = scan_in;
-      #1;
-      seen[t] = scan_out;
-    end
+      scan_in = '0;
+      enable  = CLOCKS'(1) << phase;
+      repeat (WARM_UP) @(negedge clock);
 
-    measure();
+      for (int t = 0; t < cycles; t++) begin
+        @(negedge clock);
+        for (int i = 0; i < CHAINS; i++) begin
+          scan_in[i] = state[i][31];
+          state[i]   = {state[i][30:0], state[i][31] ^ state[i][21] ^ state[i][1] ^ state[i][0]};
+        end
+        sent[t] = scan_in;
+        #1;
+        seen[t] = scan_out;
+      end
+
+      measure(phase);
+    end
     $finish;
   end
 
@@ -92,7 +108,7 @@ module scan_shift_tb;
     return "scan_out toggles";
   endfunction
 
-  task automatic measure();
+  task automatic measure(int phase);
     int length;
     bit inverted;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -107,9 +123,10 @@ module scan_shift_tb;
         end
       end
       if (length >= 0)
-        $display("chain %0d length %0d inverted %0d", chain, length, inverted);
+        $display("clock %0d chain %0d length %0d inverted %0d", phase, chain, length, inverted);
       else
-        $display("chain %0d no chain within %0d cycles (%s)", chain, cycles - WINDOW, summary(chain));
+        $display("clock %0d chain %0d no chain within %0d cycles (%s)", phase, chain, cycles - WINDOW,
+                 summary(chain));
     end
   endtask
 

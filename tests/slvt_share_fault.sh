@@ -4,7 +4,7 @@
 # =============================================================================
 set -uo pipefail
 
-odb=${1:-build/sf_slice/4_place.odb}
+odb=${1:-build/sf_slice/6_final.odb}
 out=build/ownchecks/slvt_share_fault
 mkdir -p "$out"
 

@@ -117,12 +117,11 @@ foreach {pattern strip_y} [list s_* $south_y n_* $north_y] {
 }
 
 # -----------------------------------------------------------------------------
-# Scan input ties
+# Scan chains
 # -----------------------------------------------------------------------------
-# Each scan input stays tied low until the chains are stitched. A tie of the
-# floorplan stage serves 16 flops across the die, so every load now gets a
-# tie of its own beside it.
-repair_tie_fanout -separation 1.0 */$tie_low_cell/L
+# Chains are stitched once the pin registers stand under their pins. The
+# stitching drops the scan ties and puts every other tie beside its load.
+source flow/top/scan_stitch.tcl
 detailed_placement
 
 # -----------------------------------------------------------------------------

@@ -7,9 +7,9 @@ TOP_SDC ?= constraints/sf_top_func.sdc
 # -----------------------------------------------------------------------------
 # Slice abstract
 # -----------------------------------------------------------------------------
-# The top is placed on views of the placed slice until the routed slice
-# exists. 'make SLICE_ABSTRACT_FROM=final top_place' takes the routed one.
-SLICE_ABSTRACT_FROM ?= place
+# The top is built on views of the routed slice. 'make
+# SLICE_ABSTRACT_FROM=place top_place' takes the placed one for early trials.
+SLICE_ABSTRACT_FROM ?= final
 ifeq ($(SLICE_ABSTRACT_FROM),final)
 SLICE_ABSTRACT_DB    := $(SLICE)/6_final.odb
 SLICE_ABSTRACT_STAMP := $(SLICE)/final.$(SLICE_FINAL_KEY).done
@@ -46,7 +46,8 @@ TOP_FLOORPLAN_KEY := $(call key,$(TOP_SYNTH_KEY) $(TOP_ABSTRACT_KEY) $(THREADS) 
 TOP_PDN_KEY       := $(call key,$(TOP_FLOORPLAN_KEY), \
                        flow/top/pdn.tcl $(COMMON_TCL))
 TOP_PLACE_KEY     := $(call key,$(TOP_PDN_KEY) $(TOP_SDC), \
-                       flow/top/place.tcl $(TIMING_TCL) $(TOP_SDC) $(SIGNOFF_SDC) $(PLATFORM_DIR)/setRC.tcl)
+                       flow/top/place.tcl flow/top/scan_stitch.tcl $(TIMING_TCL) $(TOP_SDC) $(SIGNOFF_SDC) \
+                       $(PLATFORM_DIR)/setRC.tcl)
 TOP_PICTURE_KEY   := $(call key,$(TOP_PLACE_KEY), \
                        flow/common/picture.tcl)
 
@@ -80,3 +81,4 @@ top_pdn:       $(TOP)/pdn.$(TOP_PDN_KEY).done
 top_place:     $(TOP)/place.$(TOP_PLACE_KEY).done
 top_picture:   $(TOP)/picture.$(TOP_PICTURE_KEY).done
 top:           top_picture
+include flow/top/backend.mk

@@ -1,0 +1,89 @@
+# =============================================================================
+# backend.mk : top-level stages from clock tree to GDS
+# =============================================================================
+
+TOP_SHIFT_SDC := constraints/sf_top_shift.sdc
+
+# -----------------------------------------------------------------------------
+# Stage keys
+# -----------------------------------------------------------------------------
+# The GDS is streamed with the slice's own GDS merged in, and the slice is
+# read from its abstract LEF in the DEF.
+TOP_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(ABSTRACT)/sf_slice.lef
+
+TOP_CTS_KEY   := $(call key,$(TOP_PLACE_KEY), \
+                   flow/top/cts.tcl flow/common/summary.tcl $(TIMING_TCL) \
+                   $(TOP_SDC) $(SIGNOFF_SDC))
+TOP_ROUTE_KEY := $(call key,$(TOP_CTS_KEY), \
+                   flow/top/route.tcl flow/common/summary.tcl $(TIMING_TCL) \
+                   $(TOP_SDC) $(SIGNOFF_SDC))
+TOP_FINAL_KEY := $(call key,$(TOP_ROUTE_KEY), \
+                   flow/top/final.tcl flow/top/report.tcl \
+                   flow/common/summary.tcl $(TIMING_TCL) $(TOP_SDC) $(TOP_SHIFT_SDC) \
+                   $(SIGNOFF_SDC) $(PLATFORM_DIR)/rcx_patterns.rules)
+TOP_GDS_KEY   := $(call key,$(TOP_FINAL_KEY) $(SLICE_GDS_KEY), \
+                   $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py \
+                   $(FLOW_HOME)/util/generate_klayout_tech.py $(CELL_GDS))
+TOP_ROUTED_PICTURE_KEY := $(call key,$(TOP_FINAL_KEY), \
+                   flow/common/picture.tcl)
+
+# -----------------------------------------------------------------------------
+# Clock tree and routing
+# -----------------------------------------------------------------------------
+$(TOP)/cts.$(TOP_CTS_KEY).done: $(TOP)/place.$(TOP_PLACE_KEY).done
+	$(call run_stage,sf_top clock tree,$(TOP)/logs/4_cts.log,$(TOP)/cts, \
+	  OUT_DIR=$(TOP) SDC=$(TOP_SDC) $(TOP_VIEWS) openroad -no_init -exit flow/top/cts.tcl)
+	@cat $(TOP)/cts_tree.rpt $(TOP)/cts_summary.rpt
+
+$(TOP)/route.$(TOP_ROUTE_KEY).done: $(TOP)/cts.$(TOP_CTS_KEY).done
+	$(call run_stage,sf_top routing,$(TOP)/logs/5_route.log,$(TOP)/route, \
+	  OUT_DIR=$(TOP) SDC=$(TOP_SDC) $(TOP_VIEWS) openroad -no_init -exit flow/top/route.tcl)
+	@cat $(TOP)/route_summary.rpt
+
+# -----------------------------------------------------------------------------
+# Final database, parasitics and timing
+# -----------------------------------------------------------------------------
+# Extraction has a session of its own, and timing is reported in each mode
+# in a session of its own.
+$(TOP)/final.$(TOP_FINAL_KEY).done: $(TOP)/route.$(TOP_ROUTE_KEY).done
+	$(call run_stage,sf_top final,$(TOP)/logs/6_final.log,$(TOP)/final, \
+	  { OUT_DIR=$(TOP) ROUTED_DB=5_route.odb openroad -no_init -exit flow/top/final.tcl && \
+	    OUT_DIR=$(TOP) SPEF=$(TOP)/6_final.spef openroad -no_init -exit flow/top/final.tcl && \
+	    OUT_DIR=$(TOP) MODE=func SDC=$(TOP_SDC) $(TOP_VIEWS) \
+	      openroad -no_init -exit flow/top/report.tcl && \
+	    OUT_DIR=$(TOP) MODE=shift SDC=$(TOP_SHIFT_SDC) $(TOP_VIEWS) \
+	      openroad -no_init -exit flow/top/report.tcl; })
+	@cat $(TOP)/final_summary_func.rpt $(TOP)/final_summary_shift.rpt
+
+# -----------------------------------------------------------------------------
+# GDS and picture
+# -----------------------------------------------------------------------------
+# The technology file lists the LEFs relative to the DEF's folder, where
+# KLayout looks for them, or the GDS loses its vias. The fakeram cells
+# inside the slice have no layout and stay empty.
+$(TOP)/gds.$(TOP_GDS_KEY).done: $(TOP)/final.$(TOP_FINAL_KEY).done $(SLICE)/gds.$(SLICE_GDS_KEY).done
+	$(call run_stage,sf_top GDS,$(TOP)/logs/6_gds.log,$(TOP)/gds, \
+	  { $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	      --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(TOP)/klayout.lyt \
+	      --lef-files $(TOP_LEFS) --reference-dir $(TOP) && \
+	    GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	      -rd design_name=sf_top -rd in_def=$(TOP)/6_final.def \
+	      -rd in_files="$(CELL_GDS) $(SLICE)/6_final.gds" -rd seal_file= -rd layer_map= \
+	      -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$(TOP)/6_final.gds \
+	      -r $(FLOW_HOME)/util/def2stream.py; })
+
+$(TOP)/routed_picture.$(TOP_ROUTED_PICTURE_KEY).done: $(TOP)/final.$(TOP_FINAL_KEY).done
+	$(call run_stage,sf_top routed picture,$(TOP)/logs/6_final_picture.log,$(TOP)/routed_picture, \
+	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(TOP)/.xdg \
+	  ODB=$(TOP)/6_final.odb PNG=$(TOP)/6_final.png \
+	  openroad -no_init -exit flow/common/picture.tcl)
+
+.PHONY: top_cts top_route top_final top_gds top_routed_picture
+top_cts:            $(TOP)/cts.$(TOP_CTS_KEY).done
+top_route:          $(TOP)/route.$(TOP_ROUTE_KEY).done
+top_final:          $(TOP)/final.$(TOP_FINAL_KEY).done
+top_gds:            $(TOP)/gds.$(TOP_GDS_KEY).done
+top_routed_picture: $(TOP)/routed_picture.$(TOP_ROUTED_PICTURE_KEY).done
+top:                top_gds top_routed_picture

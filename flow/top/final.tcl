@@ -1,0 +1,64 @@
+# =============================================================================
+# final.tcl : top fill, final database, DEF and netlist
+# =============================================================================
+
+source flow/common/libraries.tcl
+set_thread_count $::env(THREADS)
+
+set out_dir $::env(OUT_DIR)
+source flow/common/corners.tcl
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+# Extraction drops the router's patches from the database in memory, so it
+# runs in a session of its own, started with SPEF set, once the final
+# database is written. The kit has one set of rules, used at both corners.
+if {[info exists ::env(SPEF)]} {
+    read_db $out_dir/6_final.odb
+    source $platform_dir/setRC.tcl
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $::env(SPEF)
+    exit
+}
+
+read_db $out_dir/$::env(ROUTED_DB)
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+# Plain fillers only, because decap cells placed after routing can break
+# the spacing to wires already on M1. Each flavour brings its own, so that
+# a gap takes the implant of its neighbours.
+set fill_cells {}
+foreach flavour $vt_flavours {
+    set tag [dict get $vt_suffix $flavour]
+    lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Net names
+# -----------------------------------------------------------------------------
+# A net that shares its name with an instance (the clock trunk and delay
+# buffers) reads back from SPEF as pins of that instance, and loses its
+# parasitics. Such a net takes a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "final: $renamed nets renamed"
+
+# -----------------------------------------------------------------------------
+# Final database, DEF and netlist
+# -----------------------------------------------------------------------------
+write_db      $out_dir/6_final.odb
+write_def     $out_dir/6_final.def
+write_verilog $out_dir/6_final.v
