@@ -55,13 +55,25 @@ with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` with the
 cycle and the case, raises ``$error`` and stops. A watchdog on the core
 cycle count fails every run that hangs.
 
+Line and branch coverage over all twelve runs is measured by the sign-off
+command's coverage check at both levels, which ``make ci`` runs with the
+bench and mutant checks. It requires 90% of lines and of branches, and no
+part of the RTL is excluded from it. On the bench of this revision the slice
+RTL reached 100% of 350 lines and 133 branches, and the top RTL 98.8% of
+688 lines and 98.6% of 288 branches. The top's misses are the carries into
+the upper two bytes of the 32-bit event counters, which need 65,536 events,
+the test-mode reset bypass, and a ring request that meets a core reset
+while it waits for the core side.
+
 3 Checks in every run
 =====================
 
 The monitor judges no output until the core reset has been low for six
 ring cycles, so a netlist that starts from random state is not judged
-before its reset has acted. From then on the checks below apply at every
-edge.
+before its reset has acted. The assertions in the RTL are switched off at
+the start of a run and on again when the core reset is released, because the
+top's registered slice resets are random until the reset has passed through
+them. From then on the checks below apply at every edge.
 
 =====================================  ===================================================
 Check                                  Rule

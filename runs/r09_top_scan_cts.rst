@@ -1,0 +1,68 @@
+.. ============================================================================
+.. r09_top_scan_cts.rst : top scan chains and clock tree on the routed slice
+.. ============================================================================
+
+==============================================
+Run r09: top scan chains and clock tree
+==============================================
+
+The top was placed again on the views of the routed slice of r08, now with
+its scan chains stitched after global placement (``flow/top/scan_stitch.tcl``),
+and its clock tree was built (``make top_cts``, 8 threads).
+
+Sixteen core chains each join two chains of one slice with 242 or 243 top
+flops, and one chain holds the 176 flops on ``w_ring_clk``. Each flop's
+clock is found by tracing its clock pin back through buffers and clock
+gates. The eight flops of the reset synchronizers and the first stages of
+the four data synchronizers stay plain flops and are listed in
+``scan_excluded.txt``.
+
+==========  =================  ===========  ==============  ======
+Chains      Top flops each     Slice parts  Length (flops)  Parity
+==========  =================  ===========  ==============  ======
+0           243                2            2,366           even
+1 to 15     242 or 243         2            2,365           odd
+16          176                0            176             even
+==========  =================  ===========  ==============  ======
+
+The views of the routed slice cost the functional slack of the placed top
+about 110 ps against those of the placed slice, which had ideal clocks. The
+stitching itself moved no arrival time, and removed about 3,970 tie cells
+that had held the scan inputs low.
+
+The placements compare as follows (slack at SS in ps).
+
+=============  ========  ===================  ==================  =========
+Slice views    Stitched  WNS, scan_en free    WNS, functional     Top cells
+=============  ========  ===================  ==================  =========
+placed (r07)   no        +9.6                 +179.1              19,886
+routed         no        +13.5                +68.9               19,885
+routed         yes       +13.5                +64.6               15,916
+=============  ========  ===================  ==================  =========
+
+The clock tree follows the plan: a trunk from ``clk`` at the south centre
+through the centre channel to the spine centre, taps along the spine to the
+eight slice clock pins, and the top registers below the spine-centre tap,
+delayed so that they meet the slice registers. The report of the stage, with
+nominal delays on placement parasitics at SS, reads:
+
+===============================  ==========================
+Sink                             Arrival at SS (ps)
+===============================  ==========================
+slice clock pins (8)             240.2 to 240.5
+top registers (3,885)            411.7 to 454.0, mean 437.0
+slice registers (from Liberty)   408.5 to 464.7
+===============================  ==========================
+
+After the tree, timing repair inserted 3,033 hold buffers, most of them on
+the short scan hops between neighbouring flops, and the top's cells rose to
+19,984. Setup slack was then +121.8 ps at SS and hold slack +10.7 ps at SS
+and +9.7 ps at FF.
+
+The clock tree script was still being revised while routing ran on this
+tree, so the committed ``flow/top/cts.tcl`` is a later revision than the one
+that built it. Routing on M2 to M7 had 7,203 violations after the first
+pass of the detailed router (29 minutes) and was still converging when this
+record was written. The flat measurement of insertion delay and skew over
+every sink, which is the measurement that the limits apply to, needs the
+routed top and was not made.

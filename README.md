@@ -9,40 +9,75 @@ for ownership, with the grant held until every bypassed read to the region
 has completed. The block is built in ASAP7 at 0.9 GHz as eight identical
 hardened slices (`sf_slice`) under a shared top (`sf_top`).
 
-![Placed top with eight slices](runs/sf_top_place.png)
+![Routed slice](runs/sf_slice_routed.png)
 
-The block is not signed off. Both levels are placed at full size, and the
-slice has its scan chains and clock tree; routing, GDS, the flat timing run
-and the sign-off run at every level are the next work.
+The block is not signed off. The slice is routed and streamed to GDS, and
+its full sign-off run in both modes is OPEN with one row in
+`signoff/pending` (a scan-enable slew of 326 ps against 320 ps). The top
+has its scan chains and clock tree on views of the routed slice and was
+being routed when this revision was made; its GDS, its full sign-off run
+and the flat timing run across both levels are not done (see "Open items").
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). The clock tree
-figures of r05 come from the placement before the SRAM column gap of r06.
+Each figure names the run that made it (records in `runs/`). Sign-off
+figures are the sign-off command's own, at SS with 5% OCV for setup and at
+FF for hold.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Decision latency, worst slice | 10 cycles | 8 cycles | bench `latency`, r03 |
-| Local requests per cycle | 0.99 | 1.000 | bench `workload`, r03 |
-| Remote requests per cycle | 0.99 | 1.000 | bench `workload`, r03 |
-| Mutants caught, all / control | 85% / 70% | top 28 of 30 / 20 of 20, slice 29 of 30 / 19 of 20 | r03 |
-| Slice cells, placed | about 21,000 | 15,557 | r02 |
-| Top cells of its own, placed | about 11,000 | 19,886 | r07 |
-| Block cells, placed | about 179,000 | about 144,400 | r02, r07 |
-| Setup slack at SS, placed, ideal clocks | -55 ps at worst in this phase | slice +140.3 ps, top +9.6 ps | r06, r07 |
-| Slice setup and hold after the clock tree | 0 ps | setup +50.8 ps (SS), hold +9.8 ps (FF) | r05 |
-| Slice starting utilization | 53% | 53.0% | r02 |
-| Slice outline | near 1.3:1 | 120.3 x 92.9 um core (1.295) | r02 |
-| SLVT share | at most 28% | slice 12.1%, top 5.5% | r02, r07 |
-| Scan shift, slice chains | every chain | 4 chains of 1,061 to 1,062 flops pass | r05 |
-| Insertion delay, skew, slice alone | 590 ps, 100 ps (flat) | 264.2 ps, 59.8 ps | r05 |
-| Insertion delay, skew, flat | 590 ps, 100 ps | not yet measured | -- |
-| Static IR drop | 1.0% slice, 2.0% top | not yet run | -- |
-| Sign-off, slice and top | SIGNOFF PASS | not yet run in full | -- |
+| Decision latency, worst slice | 10 cycles | 8 cycles | bench `latency`, r03, r08 |
+| Local requests per cycle | 0.99 | 1.000 | bench `workload`, r03, r08 |
+| Remote requests per cycle | 0.99 | 1.000 | bench `workload`, r03, r08 |
+| Mutants caught, all / control | 85% / 70% | top 28 of 30 / 20 of 20, slice 29 of 30 / 19 of 20 | r03, r08 |
+| Line and branch coverage | 90% each | slice 100% / 100%, top 98.8% / 98.6% | r08, CI |
+| Slice cells, synthesized and routed | about 21,000 | 14,837 and 18,173 | r08 |
+| Top cells of its own, placed with scan | about 11,000 | 15,916 | r09 |
+| Slice setup slack, routed, func | 0 ps | +87.9 ps (SS) | r08 |
+| Slice hold slack, routed | 0 ps | +6.5 ps (FF) | r08 |
+| Slice router and deck violations | 0 | 0 and 0 | r08 |
+| Slice static IR drop | 1.0% | 0.51% | r08 |
+| Slice clock latency and skew (sign-off) | -- | 222.9 ps mean, 45.0 ps | r08 |
+| Top clock tree: slice pins, top registers | 280 ps, balanced to slice registers | 240.3 to 240.5 ps; 411.7 to 454.0 ps against 408.5 to 464.7 ps inside the slices (nominal, SS) | r09 |
+| SLVT share | at most 28% | slice 10.9%, placed top 6.9%, block 10.5% | r09 |
+| Scan shift | every chain | slice 4 of 4 chains (routed), top 17 of 17 chains (placed top over the routed slice) | r09 |
+| Insertion delay, skew, flat | 590 ps, 100 ps | not yet measured on a routed top | -- |
+| Static IR drop, top | 2.0% | not yet run | -- |
+| Sign-off | SIGNOFF PASS | slice OPEN (one pending row), top not run in full | r08 |
 
 The block is smaller than the planned 179,000 cells: even at the largest
 accepted tracker depth of 48 the slice synthesizes to 14,837 cells. No
 logic was added to reach a size.
+
+## Open items
+
+- The slice's scan-enable slew (16 pins at 326 ps, SS, against 320 ps) is
+  pending. A repair on the routed database stopped at DRT-1231 (r08); the
+  slice is to be routed again with a 10% slew margin in its routing stage.
+- The top's routing, final database, GDS, static IR drop and full sign-off
+  run, and the flat timing and clock runs across both levels (`make
+  flat_timing`, `make clock_flat`), wait for the routed top. The top's own
+  checks (`make scan_shift_top`, `reset_x`, `slvt_share`) ran on the placed
+  top only.
+- The flow scripts of the two levels repeat each other in places (session
+  set-up, timing reports, the tie check of the scan stitchers, the detailed
+  route and its violation count). The slice's scripts are frozen with its
+  routed database, so the shared parts move into `flow/common` when the
+  slice is next routed.
+- The four data synchronizers' second stages are scanned, because synthesis
+  names them after the nets they drive and the floorplan stage matches
+  synchronizer stages by name. No chain holds or ends on a first stage.
+- Four mutant survivors are argued unreachable in `doc/verification.rst`
+  section 8. The bench is not readable by Icarus, so the four-state reset
+  check runs on netlists.
+- Hold at FF inside the slice is +6.5 ps, which flat timing can reduce by a
+  few ps.
+
+## RTL freeze
+
+The RTL is frozen at commit 9c0fd23 (`rtl/` unchanged since). A later RTL
+change must name, in its commit message, the report, review finding or
+failing test that calls for it.
 
 ## Layout of the repository
 
@@ -64,12 +99,17 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off tool's lock, design, bench and mutant checks, the
-slice flow through placement, the floorplan and scan target check with its
-planted fault, and the early constraint checks of both levels. `make`
+It runs the sign-off tool's lock, design, bench, coverage and mutant checks
+at both levels, the slice flow through placement, the floorplan and scan
+target check with its planted fault, and the early constraint checks of
+both levels. `make`
 rebuilds every result from committed files; stages are keyed on the content
 of their inputs, so an unchanged stage is not run again. `make bench` runs
 the twelve bench runs alone, and `make model` runs the protocol models.
+`make signoff` builds both levels to GDS and runs the full sign-off of the
+slice and then of the top, each in both modes. The project's own checks are
+`make scan_shift`, `reset_x`, `slvt_share`, `clock_report`, `clock_flat`,
+`flat_timing` and `own_faults` (their planted faults).
 
 ## Tools
 
