@@ -289,6 +289,33 @@ so each vertical bus runs through the centre channel of its row. The ring and
 test pins are at the west end of the spine, where the ring node sits. The
 top routes signals on M2 to M7 and carries its supply straps on M8 and M9.
 
+5.3 Sizes as built
+------------------
+
+The sizes below replace the planning estimates. The slice figures are from
+its routed database (run r08), the top figures from its placement with scan
+chains and its clock tree (run r09).
+
+=================================  ===================  =====================
+Item                               Planned              As built
+=================================  ===================  =====================
+slice core                         about 120 x 92 um    120.26 x 92.88 um
+slice die                          --                   122.42 x 97.20 um
+slice cells, synthesized           about 21,000         14,837
+slice cells, routed                --                   18,173
+slice utilization, routed          53% at placement     56.8%
+top die                            528 x 244 um         537.84 x 254.34 um
+top cells, placed with scan        about 11,000         15,916
+top cells after the clock tree     --                   19,984
+block cells                        about 179,000        about 165,400
+=================================  ===================  =====================
+
+The block count is the top's cells after its clock tree and eight times the
+routed slice's. The slice is smaller than planned because its logic at the
+accepted tracker depth of 48 needs fewer cells than estimated, and the top
+is larger because of its repair buffers and the 3,033 hold buffers of the
+clock tree stage.
+
 6 Clocking
 ==========
 

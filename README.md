@@ -32,7 +32,8 @@ FF for hold.
 | Mutants caught, all / control | 85% / 70% | top 28 of 30 / 20 of 20, slice 29 of 30 / 19 of 20 | r03, r08 |
 | Line and branch coverage | 90% each | slice 100% / 100%, top 98.8% / 98.6% | r08, CI |
 | Slice cells, synthesized and routed | about 21,000 | 14,837 and 18,173 | r08 |
-| Top cells of its own, placed with scan | about 11,000 | 15,916 | r09 |
+| Top cells of its own, placed with scan | about 11,000 | 15,916 (19,984 after the clock tree) | r09 |
+| Block cells, top after the clock tree and eight routed slices | about 179,000 | about 165,400 | r08, r09 |
 | Slice setup slack, routed, func | 0 ps | +87.9 ps (SS) | r08 |
 | Slice hold slack, routed | 0 ps | +6.5 ps (FF) | r08 |
 | Slice router and deck violations | 0 | 0 and 0 | r08 |
