@@ -119,6 +119,30 @@ to its first register, and an output budget of 450 ps leaves 661 ps from its
 output register to its pin. Every slice output is driven by a register, so
 that run is only a clock-to-output and a buffer.
 
+As built, the slice's constraints carry these budgets unchanged, and the
+scan ports take 444 ps, 40% of the shift period. The routed slice meets
+them with +87.9 ps of setup slack at SS (run r08). The top's side of each
+budget is shown only by flat timing across both levels, which has not yet
+been run on a routed top.
+
+The slice's ports as built are listed below by group, 188 signal pins in
+all besides the clock and the supplies.
+
+==================  ===============================================  ====
+Group               Ports                                            Pins
+==================  ===============================================  ====
+local request       ``s_lreq_valid``, ``s_lreq_data``, credit        42
+completion          ``s_bcmp_valid``, ``s_bcmp_data``, credit        8
+decision            ``s_dec_valid``, ``s_dec_data``, credit          15
+remote request      ``n_rreq_valid``, ``n_rreq_data``, credit        47
+probe               ``n_snp_valid``, ``n_snp_data``, credit          38
+probe response      ``n_prsp_valid``, ``n_prsp_data``, credit        6
+grant               ``n_gnt_valid``, ``n_gnt_data``, credit, release 16
+control, status     ``rst_n``, ``cfg_*``, ``stat_*``                 6
+test                ``scan_en``, ``test_mode``, ``scan_in``,         10
+                    ``scan_out``
+==================  ===============================================  ====
+
 5 Latency
 =========
 
