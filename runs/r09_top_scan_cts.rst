@@ -61,8 +61,26 @@ and +9.7 ps at FF.
 
 The clock tree script was still being revised while routing ran on this
 tree, so the committed ``flow/top/cts.tcl`` is a later revision than the one
-that built it. Routing on M2 to M7 had 7,203 violations after the first
-pass of the detailed router (29 minutes) and was still converging when this
-record was written. The flat measurement of insertion delay and skew over
-every sink, which is the measurement that the limits apply to, needs the
-routed top and was not made.
+that built it.
+
+Routing on M2 to M7 took the router's passes below, about 30 minutes each
+for the first three at 8 threads while other runs shared the machine.
+
+=====  ==========
+Pass   Violations
+=====  ==========
+0      7,203
+1      1,254
+2      1,074
+3      73
+4      17
+5      17
+=====  ==========
+
+Most of the first pass's violations were end-of-line keep-outs and shorts
+on M2 and M3 in the crowded cell rows of the channels and the spine. The
+router was in its stubborn-tile passes with 17 violations when this record
+was written, so there is no routed top yet, no final database, no GDS and
+no sign-off run of the top. The flat measurement of insertion delay and
+skew over every sink, which is the measurement that the limits apply to,
+needs the routed top and was not made.

@@ -14,9 +14,10 @@ hardened slices (`sf_slice`) under a shared top (`sf_top`).
 The block is not signed off. The slice is routed and streamed to GDS, and
 its full sign-off run in both modes is OPEN with one row in
 `signoff/pending` (a scan-enable slew of 326 ps against 320 ps). The top
-has its scan chains and clock tree on views of the routed slice and was
-being routed when this revision was made; its GDS, its full sign-off run
-and the flat timing run across both levels are not done (see "Open items").
+has its scan chains and clock tree on views of the routed slice, and its
+detailed routing was down to 17 violations in the router's last passes when
+this revision was made (r09). Its GDS, its full sign-off run and the flat
+timing run across both levels are not done (see "Open items").
 
 ## Targets and results
 
@@ -55,8 +56,8 @@ logic was added to reach a size.
 - The slice's scan-enable slew (16 pins at 326 ps, SS, against 320 ps) is
   pending. A repair on the routed database stopped at DRT-1231 (r08); the
   slice is to be routed again with a 10% slew margin in its routing stage.
-- The top's routing, final database, GDS, static IR drop and full sign-off
-  run, and the flat timing and clock runs across both levels (`make
+- The top's routing (17 violations left, r09), final database, GDS,
+  static IR drop and full sign-off run, and the flat timing and clock runs across both levels (`make
   flat_timing`, `make clock_flat`), wait for the routed top. The top's own
   checks (`make scan_shift_top`, `reset_x`, `slvt_share`) ran on the placed
   top only.
@@ -73,6 +74,12 @@ logic was added to reach a size.
   check runs on netlists.
 - Hold at FF inside the slice is +6.5 ps, which flat timing can reduce by a
   few ps.
+- The top's clock tree was built by an earlier revision of
+  `flow/top/cts.tcl` than the committed one, so `make` builds the top's
+  tree and routing again.
+- The top's clock tree stage inserts 3,033 hold buffers, mostly on short
+  scan hops, and they crowd the cell rows where the router's violations
+  were (r09).
 
 ## RTL freeze
 
