@@ -54,9 +54,10 @@ top registers (3,885)            411.7 to 454.0, mean 437.0
 slice registers (from Liberty)   408.5 to 464.7
 ===============================  ==========================
 
-After the tree, timing repair inserted 3,033 hold buffers, most of them on
-the short scan hops between neighbouring flops, and the top's cells rose to
-19,984. Setup slack was then +121.8 ps at SS and hold slack +10.7 ps at SS
+After the tree, timing repair inserted 3,033 hold buffers, and the top's
+cells rose to 19,984. Of those buffers, 2,330 lie on nets into a scan input
+(SI), that is on the short scan hops between neighbouring flops, and 336
+on nets into a flop's D pin (counted on the database of the stage). Setup slack was then +121.8 ps at SS and hold slack +10.7 ps at SS
 and +9.7 ps at FF.
 
 The clock tree script was still being revised while routing ran on this

@@ -77,8 +77,8 @@ logic was added to reach a size.
 - The top's clock tree was built by an earlier revision of
   `flow/top/cts.tcl` than the committed one, so `make` builds the top's
   tree and routing again.
-- The top's clock tree stage inserts 3,033 hold buffers, mostly on short
-  scan hops, and they crowd the cell rows where the router's violations
+- The top's clock tree stage inserts 3,033 hold buffers, 2,330 of them on
+  short scan hops, and they crowd the cell rows where the router's violations
   were (r09).
 
 ## RTL freeze
