@@ -78,8 +78,8 @@ logic was added to reach a size.
   `flow/top/cts.tcl` than the committed one, so `make` builds the top's
   tree and routing again.
 - The top's clock tree stage inserts 3,033 hold buffers, 2,330 of them on
-  short scan hops, and they crowd the cell rows where the router's violations
-  were (r09).
+  short scan hops (r09). Whether they crowd the rows where the router's
+  violations were was not examined.
 
 ## RTL freeze
 
