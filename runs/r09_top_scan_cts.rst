@@ -78,8 +78,8 @@ Pass   Violations
 5      17
 =====  ==========
 
-Most of the first pass's violations were end-of-line keep-outs and shorts
-on M2 and M3 in the crowded cell rows of the channels and the spine. The
+Most of the first pass's violations were end-of-line keep-outs, shorts and
+spacing faults on M2 and M3. Where they lay was not examined. The
 router was in its stubborn-tile passes with 17 violations when this record
 was written, so there is no routed top yet, no final database, no GDS and
 no sign-off run of the top. The flat measurement of insertion delay and
