@@ -64,24 +64,36 @@ The clock tree script was still being revised while routing ran on this
 tree, so the committed ``flow/top/cts.tcl`` is a later revision than the one
 that built it.
 
-Routing on M2 to M7 took the router's passes below, about 30 minutes each
-for the first three at 8 threads while other runs shared the machine.
+Routing on M2 to M7 (``make top_route``) took 2 hours 37 minutes of
+detailed routing at 8 threads while other runs shared the machine. The
+router's passes ended as follows.
 
-=====  ==========
-Pass   Violations
-=====  ==========
-0      7,203
-1      1,254
-2      1,074
-3      73
-4      17
-5      17
-=====  ==========
+=========  ==========
+Pass       Violations
+=========  ==========
+0          7,203
+1          1,254
+2          1,074
+3          73
+4, 5       17
+6, 7       3
+8 to 10    2
+11         0
+=========  ==========
 
 Most of the first pass's violations were end-of-line keep-outs, shorts and
-spacing faults on M2 and M3. Where they lay was not examined. The
-router was in its stubborn-tile passes with 17 violations when this record
-was written, so there is no routed top yet, no final database, no GDS and
-no sign-off run of the top. The flat measurement of insertion delay and
-skew over every sink, which is the measurement that the limits apply to,
-needs the routed top and was not made.
+spacing faults on M2 and M3. Where they lay was not examined. The stage's
+global-route timing, after its repair, was as follows (ps).
+
+======  =====  ======
+Corner  Setup  Hold
+======  =====  ======
+SS      +76.1  +10.6
+FF      +431.5 +9.9
+======  =====  ======
+
+The final stage (fill, extraction, timing on the extracted parasitics) and
+the GDS were running when this record was written, so the top has no
+extracted timing, GDS or sign-off run here. The flat measurement of
+insertion delay and skew over every sink, which is the measurement that the
+limits apply to, needs the extracted top and was not made.
