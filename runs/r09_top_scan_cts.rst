@@ -92,8 +92,24 @@ SS      +76.1  +10.6
 FF      +431.5 +9.9
 ======  =====  ======
 
-The final stage (fill, extraction, timing on the extracted parasitics) and
-the GDS were running when this record was written, so the top has no
-extracted timing, GDS or sign-off run here. The flat measurement of
-insertion delay and skew over every sink, which is the measurement that the
-limits apply to, needs the extracted top and was not made.
+The final stage then filled the rows, extracted the parasitics and timed
+each mode on them, with the slices by their Liberty views, and the GDS was
+streamed with the slice's GDS merged in (``make top_gds``, picture
+``runs/sf_top_routed.png``). Extracted timing of the top (ps):
+
+======  ======  ======  ======  ======
+Mode    Setup   Hold    Setup   Hold
+        SS      SS      FF      FF
+======  ======  ======  ======  ======
+func    +552.4  -7.4    +773.0  -3.9
+shift   +793.2  +30.9   +947.4  +9.5
+======  ======  ======  ======  ======
+
+The functional-mode hold misses are 7 endpoints at SS and 3 at FF. The
+worst ends at a scan input, where a flop's QN feeds the next flop's SI
+directly, and the timer checks hold at SI in functional mode too; the
+others were not examined. Hold after repair was +10.6 ps at SS and +9.9 ps
+at FF on global-route parasitics, so extraction reads these paths shorter
+than the estimate did. The top's
+sign-off run and the flat timing across both levels had not been run on
+this database when this record was written.
