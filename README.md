@@ -14,10 +14,10 @@ hardened slices (`sf_slice`) under a shared top (`sf_top`).
 The block is not signed off. The slice is routed and streamed to GDS, and
 its full sign-off run in both modes is OPEN with one row in
 `signoff/pending` (a scan-enable slew of 326 ps against 320 ps). The top
-has its scan chains and clock tree on views of the routed slice and is
-routed with no router violations (r09). Its extracted timing, GDS, full
-sign-off run and the flat timing run across both levels are not done (see
-"Open items").
+has its scan chains and clock tree on views of the routed slice, is routed
+with no router violations and is streamed to GDS (r09). Its extracted
+timing misses hold by 7.4 ps at 7 endpoints in functional mode, and its
+full sign-off run is not done (see "Open items").
 
 ## Targets and results
 
@@ -43,7 +43,8 @@ FF for hold.
 | Top clock tree: slice pins, top registers | 280 ps, balanced to slice registers | 240.3 to 240.5 ps; 411.7 to 454.0 ps against 408.5 to 464.7 ps inside the slices (nominal, SS) | r09 |
 | SLVT share | at most 28% | slice 10.9%, placed top 6.9%, block 10.5% | r09 |
 | Scan shift | every chain | slice 4 of 4 chains (routed), top 17 of 17 chains (placed top over the routed slice) | r09 |
-| Top routing | 0 violations | 0 after 12 passes; setup +76.1 ps (SS), hold +9.9 ps (FF) on global-route parasitics | r09 |
+| Top routing | 0 violations | 0 after 12 passes | r09 |
+| Top timing, extracted, slices by Liberty | 0 ps | func setup +552.4 ps (SS), hold -7.4 ps (SS, 7 endpoints) and -3.9 ps (FF, 3); shift hold +9.5 ps (FF) | r09 |
 | Insertion delay, skew, flat | 590 ps, 100 ps | not yet measured on an extracted top | -- |
 | Static IR drop, top | 2.0% | not yet run | -- |
 | Sign-off | SIGNOFF PASS | slice OPEN (one pending row), top not run in full | r08 |
@@ -57,7 +58,10 @@ logic was added to reach a size.
 - The slice's scan-enable slew (16 pins at 326 ps, SS, against 320 ps) is
   pending. A repair on the routed database stopped at DRT-1231 (r08); the
   slice is to be routed again with a 10% slew margin in its routing stage.
-- The top's final database, GDS, static IR drop and full sign-off run, and the flat timing and clock runs across both levels (`make
+- The top misses hold in functional mode by up to 7.4 ps at 7 endpoints
+  (r09), the worst at a scan input. An ECO stage on the routed top is the
+  next step.
+- The top's static IR drop and full sign-off run, and the flat timing and clock runs across both levels (`make
   flat_timing`, `make clock_flat`), wait for the routed top. The top's own
   checks (`make scan_shift_top`, `reset_x`, `slvt_share`) ran on the placed
   top only.
