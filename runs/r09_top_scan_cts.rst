@@ -110,6 +110,26 @@ worst ends at a scan input, where a flop's QN feeds the next flop's SI
 directly, and the timer checks hold at SI in functional mode too; the
 others were not examined. Hold after repair was +10.6 ps at SS and +9.9 ps
 at FF on global-route parasitics, so extraction reads these paths shorter
-than the estimate did. The top's
-sign-off run and the flat timing across both levels had not been run on
-this database when this record was written.
+than the estimate did. 
+Flat timing across both levels (``make flat_timing``: both final netlists,
+the top's SPEF and the slice's SPEF read for each copy, every net
+annotated) gave the figures below. The shift-mode FF session had not ended
+when this record was written.
+
+==============  =========================================================
+Mode, corner    Result
+==============  =========================================================
+func, SS        setup +52.5 ps (worst from a slice's ``n_gnt_valid`` to
+                the grant station), hold -7.4 ps at 7 endpoints
+func, FF        hold -3.9 ps at 3 endpoints
+shift, SS       setup +793.2 ps, hold +30.9 ps
+==============  =========================================================
+
+The hold misses are the top's own, on scan hops into SI pins. Paths across
+the slice boundary hold by +50.5 ps at SS and +23.1 ps at FF or more, and
+no path inside a slice is among the misses. The flat clock measurement
+(``make clock_flat``, SS with 5% OCV, every flop and SRAM clock pin of both
+levels) gave an insertion delay of 466.6 ps against 590 ps and a skew of
+122.9 ps against 100 ps, so the skew limit is missed. The earliest early
+arrival is at a top register of the south port (343.7 ps). The top's
+sign-off run was not made. Both misses stand in ``signoff/pending``.

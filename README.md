@@ -16,8 +16,9 @@ its full sign-off run in both modes is OPEN with one row in
 `signoff/pending` (a scan-enable slew of 326 ps against 320 ps). The top
 has its scan chains and clock tree on views of the routed slice, is routed
 with no router violations and is streamed to GDS (r09). Its extracted
-timing misses hold by 7.4 ps at 7 endpoints in functional mode, and its
-full sign-off run is not done (see "Open items").
+timing misses hold by 7.4 ps at 7 endpoints in functional mode, the flat
+clock skew is 122.9 ps against 100 ps, and its full sign-off run is not
+done (see "Open items").
 
 ## Targets and results
 
@@ -45,7 +46,8 @@ FF for hold.
 | Scan shift | every chain | slice 4 of 4 chains (routed), top 17 of 17 chains (placed top over the routed slice) | r09 |
 | Top routing | 0 violations | 0 after 12 passes | r09 |
 | Top timing, extracted, slices by Liberty | 0 ps | func setup +552.4 ps (SS), hold -7.4 ps (SS, 7 endpoints) and -3.9 ps (FF, 3); shift hold +9.5 ps (FF) | r09 |
-| Insertion delay, skew, flat | 590 ps, 100 ps | not yet measured on an extracted top | -- |
+| Insertion delay, skew, flat | 590 ps, 100 ps | 466.6 ps, 122.9 ps (skew missed) | r09 |
+| Flat timing, both levels | 0 ps | func setup +52.5 ps (SS), hold -7.4 ps (SS, 7 top endpoints on scan hops), -3.9 ps (FF); shift setup +793.2 ps, hold +30.9 ps (SS) | r09 |
 | Static IR drop, top | 2.0% | not yet run | -- |
 | Sign-off | SIGNOFF PASS | slice OPEN (one pending row), top not run in full | r08 |
 
@@ -59,12 +61,14 @@ logic was added to reach a size.
   pending. A repair on the routed database stopped at DRT-1231 (r08); the
   slice is to be routed again with a 10% slew margin in its routing stage.
 - The top misses hold in functional mode by up to 7.4 ps at 7 endpoints
-  (r09), the worst at a scan input. An ECO stage on the routed top is the
-  next step.
-- The top's static IR drop and full sign-off run, and the flat timing and clock runs across both levels (`make
-  flat_timing`, `make clock_flat`), wait for the routed top. The top's own
-  checks (`make scan_shift_top`, `reset_x`, `slvt_share`) ran on the placed
-  top only.
+  (r09), on scan hops into SI pins, in its own timing and flat. An ECO
+  stage on the routed top is the next step.
+- The flat clock skew is 122.9 ps against 100 ps (r09).
+- The flat timing's shift-mode FF session did not finish before this
+  revision.
+- The top's static IR drop and full sign-off run were not made. The top's
+  own checks (`make scan_shift_top`, `reset_x`, `slvt_share`) ran on the
+  placed top only.
 - The flow scripts of the two levels repeat each other in places (session
   set-up, timing reports, the tie check of the scan stitchers, the detailed
   route and its violation count). The slice's scripts are frozen with its
