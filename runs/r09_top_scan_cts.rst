@@ -95,13 +95,16 @@ FF      +431.5 +9.9
 The final stage then filled the rows, extracted the parasitics and timed
 each mode on them, with the slices by their Liberty views, and the GDS was
 streamed with the slice's GDS merged in (``make top_gds``, picture
-``runs/sf_top_routed.png``). Extracted timing of the top (ps):
+``runs/sf_top_routed.png``). Extracted timing of the top (ps) is below. The
+stage's summary file showed +552.4 ps for functional setup at SS, because
+``flow/common/summary.tcl`` takes the first path found rather than the
+worst; the +49.9 ps here is the worst path of the stage's full report.
 
 ======  ======  ======  ======  ======
 Mode    Setup   Hold    Setup   Hold
         SS      SS      FF      FF
 ======  ======  ======  ======  ======
-func    +552.4  -7.4    +773.0  -3.9
+func    +49.9   -7.4    +773.0  -3.9
 shift   +793.2  +30.9   +947.4  +9.5
 ======  ======  ======  ======  ======
 
@@ -113,8 +116,7 @@ at FF on global-route parasitics, so extraction reads these paths shorter
 than the estimate did. 
 Flat timing across both levels (``make flat_timing``: both final netlists,
 the top's SPEF and the slice's SPEF read for each copy, every net
-annotated) gave the figures below. The shift-mode FF session had not ended
-when this record was written.
+annotated) gave the figures below.
 
 ==============  =========================================================
 Mode, corner    Result
@@ -123,6 +125,7 @@ func, SS        setup +52.5 ps (worst from a slice's ``n_gnt_valid`` to
                 the grant station), hold -7.4 ps at 7 endpoints
 func, FF        hold -3.9 ps at 3 endpoints
 shift, SS       setup +793.2 ps, hold +30.9 ps
+shift, FF       hold +9.5 ps
 ==============  =========================================================
 
 The hold misses are the top's own, on scan hops into SI pins. Paths across

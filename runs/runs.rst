@@ -23,5 +23,5 @@ r05    sf_slice    clock tree    +50.8     0        +9.8    --        --     -- 
 r06    sf_slice    placement     +140.3    0        --      --        --     --            ``r06_sram_column_gap.rst``
 r07    sf_top      placement     +9.6      0        --      --        --     --            ``r07_top_pin_registers.rst``
 r08    sf_slice    sign-off      +87.9     0        +6.5    0         0      11,899        ``r08_slice_routed.rst``
-r09    sf_top      final         +552.4    0        -3.9    0         --     --            ``r09_top_scan_cts.rst``
+r09    sf_top      final         +49.9     0        -3.9    0         --     --            ``r09_top_scan_cts.rst``
 =====  ==========  ============  ========  =======  ======  ========  =====  ============  ============================

@@ -45,9 +45,9 @@ FF for hold.
 | SLVT share | at most 28% | slice 10.9%, placed top 6.9%, block 10.5% | r09 |
 | Scan shift | every chain | slice 4 of 4 chains (routed), top 17 of 17 chains (placed top over the routed slice) | r09 |
 | Top routing | 0 violations | 0 after 12 passes | r09 |
-| Top timing, extracted, slices by Liberty | 0 ps | func setup +552.4 ps (SS), hold -7.4 ps (SS, 7 endpoints) and -3.9 ps (FF, 3); shift hold +9.5 ps (FF) | r09 |
+| Top timing, extracted, slices by Liberty | 0 ps | func setup +49.9 ps (SS), hold -7.4 ps (SS, 7 endpoints) and -3.9 ps (FF, 3); shift hold +9.5 ps (FF) | r09 |
 | Insertion delay, skew, flat | 590 ps, 100 ps | 466.6 ps, 122.9 ps (skew missed) | r09 |
-| Flat timing, both levels | 0 ps | func setup +52.5 ps (SS), hold -7.4 ps (SS, 7 top endpoints on scan hops), -3.9 ps (FF); shift setup +793.2 ps, hold +30.9 ps (SS) | r09 |
+| Flat timing, both levels | 0 ps | func setup +52.5 ps (SS), hold -7.4 ps (SS, 7 top endpoints on scan hops), -3.9 ps (FF); shift setup +793.2 ps, hold +30.9 ps (SS) and +9.5 ps (FF) | r09 |
 | Static IR drop, top | 2.0% | not yet run | -- |
 | Sign-off | SIGNOFF PASS | slice OPEN (one pending row), top not run in full | r08 |
 
@@ -64,8 +64,10 @@ logic was added to reach a size.
   (r09), on scan hops into SI pins, in its own timing and flat. An ECO
   stage on the routed top is the next step.
 - The flat clock skew is 122.9 ps against 100 ps (r09).
-- The flat timing's shift-mode FF session did not finish before this
-  revision.
+- `flow/common/summary.tcl` reports the first path found rather than the
+  worst, so the stage summaries can overstate setup slack (the top's read
+  +552.4 ps where its full report gives +49.9 ps). The fix changes the
+  slice's stage keys, so it waits for the slice's next routing.
 - The top's static IR drop and full sign-off run were not made. The top's
   own checks (`make scan_shift_top`, `reset_x`, `slvt_share`) ran on the
   placed top only.
