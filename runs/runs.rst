@@ -24,4 +24,5 @@ r06    sf_slice    placement     +140.3    0        --      --        --     -- 
 r07    sf_top      placement     +9.6      0        --      --        --     --            ``r07_top_pin_registers.rst``
 r08    sf_slice    sign-off      +87.9     0        +6.5    0         0      11,899        ``r08_slice_routed.rst``
 r09    sf_top      final         +49.9     0        -3.9    0         --     --            ``r09_top_scan_cts.rst``
+r10    sf_top      sign-off      +49.8     0        -3.9    0         0      136,794       ``r10_top_signoff.rst``
 =====  ==========  ============  ========  =======  ======  ========  =====  ============  ============================

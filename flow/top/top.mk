@@ -44,7 +44,7 @@ TOP_VIEWS := SLICE_LEF=$(ABSTRACT)/sf_slice.lef \
 TOP_FLOORPLAN_KEY := $(call key,$(TOP_SYNTH_KEY) $(TOP_ABSTRACT_KEY) $(THREADS) $(OPENROAD_VERSION), \
                        flow/top/floorplan.tcl $(COMMON_TCL) $(PLATFORM_DIR)/openRoad/make_tracks.tcl)
 TOP_PDN_KEY       := $(call key,$(TOP_FLOORPLAN_KEY), \
-                       flow/top/pdn.tcl $(COMMON_TCL))
+                       flow/top/pdn.tcl $(COMMON_TCL) signoff/sf_top.bumps.toml)
 TOP_PLACE_KEY     := $(call key,$(TOP_PDN_KEY) $(TOP_SDC), \
                        flow/top/place.tcl flow/top/scan_stitch.tcl $(TIMING_TCL) $(TOP_SDC) $(SIGNOFF_SDC) \
                        $(PLATFORM_DIR)/setRC.tcl)
@@ -56,9 +56,13 @@ $(TOP)/floorplan.$(TOP_FLOORPLAN_KEY).done: $(TOP)/synth.$(TOP_SYNTH_KEY).done \
 	$(call run_stage,sf_top floorplan,$(TOP)/logs/2_floorplan.log,$(TOP)/floorplan, \
 	  OUT_DIR=$(TOP) $(TOP_VIEWS) openroad -no_init -exit flow/top/floorplan.tcl)
 
-$(TOP)/pdn.$(TOP_PDN_KEY).done: $(TOP)/floorplan.$(TOP_FLOORPLAN_KEY).done
+# The grid stage writes the bump feed points. The sign-off configuration
+# reads the committed copy, signoff/sf_top.bumps.toml, which the stage
+# must reproduce.
+$(TOP)/pdn.$(TOP_PDN_KEY).done: $(TOP)/floorplan.$(TOP_FLOORPLAN_KEY).done signoff/sf_top.bumps.toml
 	$(call run_stage,sf_top power grid,$(TOP)/logs/3_pdn.log,$(TOP)/pdn, \
-	  OUT_DIR=$(TOP) openroad -no_init -exit flow/top/pdn.tcl)
+	  { OUT_DIR=$(TOP) openroad -no_init -exit flow/top/pdn.tcl && \
+	    cmp $(TOP)/power_sources.toml signoff/sf_top.bumps.toml; })
 
 # A constraint that matches nothing is only a warning in OpenROAD, so the
 # log is searched for it.
