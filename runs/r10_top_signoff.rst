@@ -90,3 +90,23 @@ Misses in the design
 Both design misses are for the ECO stage that now follows routing at both
 levels (``flow/common/eco.tcl``): slews repaired with a 10% margin and hold
 with 5 ps on the extracted parasitics, only what changed routed again.
+
+Own checks on the routed top
+============================
+
+The project's own checks ran on the final top database and netlist of r09
+with the routed slice of r08 below, each script called directly:
+
+=================================  ===========================================
+Check                              Result
+=================================  ===========================================
+``scripts/scan_shift.sh``          PASS: 17 of 17 chains (16 of 2,365 or 2,366
+                                   flops on ``clk``, 176 on ``w_ring_clk``),
+                                   38,017 scan flops
+``scripts/reset_x.sh``             PASS: no control output unknown in 3,333 ns
+                                   after both resets; credits returned 6, 6,
+                                   6, 6 and 4
+``scripts/slvt_share.tcl``         PASS: top 5.61% of 20,138 cells, slice
+                                   10.93% of 18,173, whole block 10.28% of
+                                   165,522
+=================================  ===========================================

@@ -14,11 +14,14 @@ hardened slices (`sf_slice`) under a shared top (`sf_top`).
 The block is not signed off. The slice is routed and streamed to GDS, and
 its full sign-off run in both modes is OPEN with one row in
 `signoff/pending` (a scan-enable slew of 326 ps against 320 ps). The top
-has its scan chains and clock tree on views of the routed slice, is routed
-with no router violations and is streamed to GDS (r09). Its extracted
-timing misses hold by 7.4 ps at 7 endpoints in functional mode, the flat
-clock skew is 122.9 ps against 100 ps, and its full sign-off run is not
-done (see "Open items").
+is routed on views of the routed slice and streamed to GDS (r09), and its
+first full sign-off run (r10) ended SIGNOFF FAIL: 22 checks passed; the
+configuration gaps that it found (structure, crossings, equiv, rtl, and the
+supply sources of the IR check) are closed and passed again with `--only`
+on the same layout; hold misses by 7.4 ps on scan hops, two scan-enable
+slews are 26 ps over their limit, and the check of levels stays open on
+the slice. The flat clock skew is 122.9 ps against 100 ps (see "Open
+items").
 
 ## Targets and results
 
@@ -35,21 +38,22 @@ FF for hold.
 | Line and branch coverage | 90% each | slice 100% / 100%, top 98.8% / 98.6% | r08, CI |
 | Slice cells, synthesized and routed | about 21,000 | 14,837 and 18,173 | r08 |
 | Top cells of its own, placed with scan | about 11,000 | 15,916 (19,984 after the clock tree) | r09 |
-| Block cells, top after the clock tree and eight routed slices | about 179,000 | about 165,400 | r08, r09 |
+| Block cells, routed top and eight routed slices | about 179,000 | 165,522 | r10 |
 | Slice setup slack, routed, func | 0 ps | +87.9 ps (SS) | r08 |
 | Slice hold slack, routed | 0 ps | +6.5 ps (FF) | r08 |
 | Slice router and deck violations | 0 | 0 and 0 | r08 |
 | Slice static IR drop | 1.0% | 0.51% | r08 |
 | Slice clock latency and skew (sign-off) | -- | 222.9 ps mean, 45.0 ps | r08 |
 | Top clock tree: slice pins, top registers | 280 ps, balanced to slice registers | 240.3 to 240.5 ps; 411.7 to 454.0 ps against 408.5 to 464.7 ps inside the slices (nominal, SS) | r09 |
-| SLVT share | at most 28% | slice 10.9%, placed top 6.9%, block 10.5% | r09 |
-| Scan shift | every chain | slice 4 of 4 chains (routed), top 17 of 17 chains (placed top over the routed slice) | r09 |
+| SLVT share | at most 28% | slice 10.9%, routed top 5.6%, block 10.3% | r10 |
+| Scan shift | every chain | slice 4 of 4 chains (routed), top 17 of 17 chains (routed top over the routed slice) | r09, r10 |
+| Four-state reset simulation | no control output unknown | PASS on the routed top over the routed slice | r10 |
 | Top routing | 0 violations | 0 after 12 passes | r09 |
 | Top timing, extracted, slices by Liberty | 0 ps | func setup +49.9 ps (SS), hold -7.4 ps (SS, 7 endpoints) and -3.9 ps (FF, 3); shift hold +9.5 ps (FF) | r09 |
 | Insertion delay, skew, flat | 590 ps, 100 ps | 466.6 ps, 122.9 ps (skew missed) | r09 |
 | Flat timing, both levels | 0 ps | func setup +52.5 ps (SS), hold -7.4 ps (SS, 7 top endpoints on scan hops), -3.9 ps (FF); shift setup +793.2 ps, hold +30.9 ps (SS) and +9.5 ps (FF) | r09 |
-| Static IR drop, top | 2.0% | not yet run | -- |
-| Sign-off | SIGNOFF PASS | slice OPEN (one pending row), top not run in full | r08 |
+| Static IR drop, top, at the bump feed points | 2.0% | VDD 1.50%, VSS 1.56% (`--only ir`, five points a strap under each bump) | r10 |
+| Sign-off | SIGNOFF PASS | slice OPEN (one pending row); top FAIL, 22 passed (four configuration gaps since closed; hold, slew; levels open) | r08, r10 |
 
 The block is smaller than the planned 179,000 cells: even at the largest
 accepted tracker depth of 48 the slice synthesizes to 14,837 cells. No
@@ -60,17 +64,20 @@ logic was added to reach a size.
 - The slice's scan-enable slew (16 pins at 326 ps, SS, against 320 ps) is
   pending. A repair on the routed database stopped at DRT-1231 (r08); the
   slice is to be routed again with a 10% slew margin in its routing stage.
-- The top misses hold in functional mode by up to 7.4 ps at 7 endpoints
-  (r09), on scan hops into SI pins, in its own timing and flat. An ECO
-  stage on the routed top is the next step.
+- The top misses hold by up to 7.4 ps at 7 endpoints (SS), 5 (TT) and 3
+  (FF), in both modes, on scan hops into SI pins, in its sign-off run
+  (r10) and flat; and two scan-enable pins of north-strip pin registers
+  reach 346 ps against 320 ps. Both are for the new ECO stage, which has
+  not run on the top yet.
+- The top's sign-off configuration was completed after r10 (reserved and
+  sub-region message bits, the ring crossing, the slices' scan inputs, the
+  bump feed points); those checks passed with `--only` on the r10 layout,
+  not yet inside a full run.
 - The flat clock skew is 122.9 ps against 100 ps (r09).
 - `flow/common/summary.tcl` reports the first path found rather than the
   worst, so the stage summaries can overstate setup slack (the top's read
   +552.4 ps where its full report gives +49.9 ps). The fix changes the
   slice's stage keys, so it waits for the slice's next routing.
-- The top's static IR drop and full sign-off run were not made. The top's
-  own checks (`make scan_shift_top`, `reset_x`, `slvt_share`) ran on the
-  placed top only.
 - The flow scripts of the two levels repeat each other in places (session
   set-up, timing reports, the tie check of the scan stitchers, the detailed
   route and its violation count). The slice's scripts are frozen with its
