@@ -61,6 +61,10 @@ SLICE_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
               $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_256x32.lef
 CELL_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# The slice keeps M7 free for the top: signals on M2 to M6, the clock on
+# M4 to M6.
+SLICE_LAYERS := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6
+
 SLICE_SYNTH_KEY     := $(call key,sf_slice $(PERIOD_PS) $(SLICE_RTL) $(YOSYS_VERSION) $(FLOW_HOME), \
                          flow/synth.tcl $(COMMON_TCL) $(SLICE_RTL) $(ABC_SCRIPT))
 SLICE_FLOORPLAN_KEY := $(call key,$(SLICE_SYNTH_KEY) $(THREADS) $(OPENROAD_VERSION), \
@@ -73,12 +77,19 @@ SLICE_PLACE_KEY     := $(call key,$(SLICE_PDN_KEY) $(SLICE_SDC), \
 SLICE_PICTURE_KEY   := $(call key,$(SLICE_PLACE_KEY), \
                          flow/common/picture.tcl)
 SLICE_CTS_KEY       := $(call key,$(SLICE_PLACE_KEY), \
-                         flow/slice/cts.tcl flow/common/summary.tcl $(TIMING_TCL) \
+                         flow/slice/cts.tcl flow/common/clock_tree.tcl flow/common/summary.tcl $(TIMING_TCL) \
                          $(SLICE_SDC) $(SIGNOFF_SDC))
-SLICE_ROUTE_KEY     := $(call key,$(SLICE_CTS_KEY), \
-                         flow/slice/route.tcl flow/common/summary.tcl $(TIMING_TCL) \
+SLICE_ROUTE_KEY     := $(call key,$(SLICE_CTS_KEY) $(SLICE_LAYERS), \
+                         flow/common/route.tcl flow/common/route_check.tcl flow/common/summary.tcl $(TIMING_TCL) \
                          $(SLICE_SDC) $(SIGNOFF_SDC))
-SLICE_FINAL_KEY     := $(call key,$(SLICE_ROUTE_KEY), \
+SLICE_ECO_KEY       := $(call key,$(SLICE_ROUTE_KEY), \
+                         flow/common/eco.tcl flow/common/extract.tcl flow/common/route_check.tcl flow/common/summary.tcl $(TIMING_TCL) \
+                         $(SLICE_SDC) $(SIGNOFF_SDC) $(PLATFORM_DIR)/rcx_patterns.rules)
+# The final database comes from the routing stage, or with
+# SLICE_ROUTED=eco from the ECO stage (see flow/top/backend.mk).
+SLICE_ROUTED        ?= route
+SLICE_ROUTED_KEY    := $(if $(filter eco,$(SLICE_ROUTED)),$(SLICE_ECO_KEY),$(SLICE_ROUTE_KEY))
+SLICE_FINAL_KEY     := $(call key,$(SLICE_ROUTED_KEY) $(SLICE_ROUTED), \
                          flow/slice/final.tcl flow/slice/report.tcl flow/common/summary.tcl $(TIMING_TCL) \
                          $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SIGNOFF_SDC) $(PLATFORM_DIR)/rcx_patterns.rules)
 SLICE_GDS_KEY       := $(call key,$(SLICE_FINAL_KEY), \
@@ -122,13 +133,25 @@ $(SLICE)/cts.$(SLICE_CTS_KEY).done: $(SLICE)/place.$(SLICE_PLACE_KEY).done
 
 $(SLICE)/route.$(SLICE_ROUTE_KEY).done: $(SLICE)/cts.$(SLICE_CTS_KEY).done
 	$(call run_stage,sf_slice routing,$(SLICE)/logs/5_route.log,$(SLICE)/route, \
-	  OUT_DIR=$(SLICE) SDC=$(SLICE_SDC) openroad -no_init -exit flow/slice/route.tcl)
+	  OUT_DIR=$(SLICE) SDC=$(SLICE_SDC) $(SLICE_LAYERS) openroad -no_init -exit flow/common/route.tcl)
 	@cat $(SLICE)/route_summary.rpt
 
+# Slews and hold are repaired on extracted parasitics of the routed
+# database, and what changed is routed again. The extraction has a session
+# of its own. The router routes the whole slice again from its guides, and
+# there left M1 and M2 spacing markers that did not clear (r11), so the
+# stage is not in the slice's chain: 'make SLICE_ROUTED=eco slice_final'
+# takes it in.
+$(SLICE)/eco.$(SLICE_ECO_KEY).done: $(SLICE)/route.$(SLICE_ROUTE_KEY).done
+	$(call run_stage,sf_slice ECO,$(SLICE)/logs/5_eco.log,$(SLICE)/eco, \
+	  { DB=$(SLICE)/5_route.odb SPEF=$(SLICE)/5_route.spef openroad -no_init -exit flow/common/extract.tcl && \
+	    OUT_DIR=$(SLICE) SDC=$(SLICE_SDC) $(SLICE_LAYERS) openroad -no_init -exit flow/common/eco.tcl; })
+	@cat $(SLICE)/eco_before.rpt
+
 # Timing is reported on extracted parasitics in each mode, one session each.
-$(SLICE)/final.$(SLICE_FINAL_KEY).done: $(SLICE)/route.$(SLICE_ROUTE_KEY).done
+$(SLICE)/final.$(SLICE_FINAL_KEY).done: $(SLICE)/$(SLICE_ROUTED).$(SLICE_ROUTED_KEY).done
 	$(call run_stage,sf_slice final,$(SLICE)/logs/6_final.log,$(SLICE)/final, \
-	  { OUT_DIR=$(SLICE) openroad -no_init -exit flow/slice/final.tcl && \
+	  { OUT_DIR=$(SLICE) ROUTED_DB=5_$(SLICE_ROUTED).odb openroad -no_init -exit flow/slice/final.tcl && \
 	    OUT_DIR=$(SLICE) MODE=func SDC=$(SLICE_SDC) \
 	      openroad -no_init -exit flow/slice/report.tcl && \
 	    OUT_DIR=$(SLICE) MODE=shift SDC=$(SLICE_SHIFT_SDC) \
@@ -155,7 +178,7 @@ $(SLICE)/routed_picture.$(SLICE_ROUTED_PICTURE_KEY).done: $(SLICE)/final.$(SLICE
 	  openroad -no_init -exit flow/common/picture.tcl)
 
 .PHONY: slice_synth slice_floorplan slice_pdn slice_place slice_picture slice
-.PHONY: slice_cts slice_route slice_final slice_gds slice_routed_picture
+.PHONY: slice_cts slice_route slice_eco slice_final slice_gds slice_routed_picture
 slice_synth:          $(SLICE)/synth.$(SLICE_SYNTH_KEY).done
 slice_floorplan:      $(SLICE)/floorplan.$(SLICE_FLOORPLAN_KEY).done
 slice_pdn:            $(SLICE)/pdn.$(SLICE_PDN_KEY).done
@@ -163,6 +186,7 @@ slice_place:          $(SLICE)/place.$(SLICE_PLACE_KEY).done
 slice_picture:        $(SLICE)/picture.$(SLICE_PICTURE_KEY).done
 slice_cts:            $(SLICE)/cts.$(SLICE_CTS_KEY).done
 slice_route:          $(SLICE)/route.$(SLICE_ROUTE_KEY).done
+slice_eco:            $(SLICE)/eco.$(SLICE_ECO_KEY).done
 slice_final:          $(SLICE)/final.$(SLICE_FINAL_KEY).done
 slice_gds:            $(SLICE)/gds.$(SLICE_GDS_KEY).done
 slice_routed_picture: $(SLICE)/routed_picture.$(SLICE_ROUTED_PICTURE_KEY).done

@@ -11,6 +11,7 @@ set out_dir $::env(OUT_DIR)
 # Design, corners and constraints
 # -----------------------------------------------------------------------------
 source flow/common/corners.tcl
+source flow/common/clock_tree.tcl
 read_db $out_dir/4_place.odb
 read_sdc $::env(SDC)
 source flow/common/rc.tcl
@@ -46,27 +47,6 @@ foreach inst [$block getInsts] {
 # cloned, one clone for each group of at most 40 flops by location, so that
 # every gated branch has the depth of the 33 flops of a tracker entry.
 set clone_limit 40
-
-# Halves a list of {inst x y} across its longer side until each part holds
-# at most the limit
-proc split_by_location {flops limit} {
-    if {[llength $flops] <= $limit} {
-        return [list $flops]
-    }
-    set xs {}
-    set ys {}
-    foreach flop $flops {
-        lappend xs [lindex $flop 1]
-        lappend ys [lindex $flop 2]
-    }
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $flops]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat \
-        [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [split_by_location [lrange $sorted $half end] $limit]]
-}
 
 set cloned 0
 foreach gate [$block getInsts] {
@@ -141,6 +121,23 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -balance_levels \
     -repair_clock_nets
+
+# -----------------------------------------------------------------------------
+# Balance
+# -----------------------------------------------------------------------------
+# The tree builder left the slice's registers 46 ps apart at nominal SS
+# delays on extracted parasitics (flat clock dump on r09), against the
+# plan's 20 ps, and with 5% OCV on some 450 ps of insertion the block's
+# flat skew then missed its 100 ps. The register tree is balanced on
+# nominal delays as at the top (flow/common/clock_tree.tcl), but the tree
+# builder's delay chains stay: taking six of them out left some subtrees
+# 130 ps early. The SDC, read again after the tree, brings the derates back.
+set balance_tolerance 6.0
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set_propagated_clock [all_clocks]
+balance_registers [[$block findBTerm clk] getNet] $balance_tolerance $primary_vt clock_balance 0
+detailed_placement
 
 # -----------------------------------------------------------------------------
 # SRAM clock taps

@@ -7,7 +7,7 @@ set_thread_count $::env(THREADS)
 
 set out_dir $::env(OUT_DIR)
 source flow/common/corners.tcl
-read_db $out_dir/5_route.odb
+read_db $out_dir/$::env(ROUTED_DB)
 
 # -----------------------------------------------------------------------------
 # Fill

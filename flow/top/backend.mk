@@ -13,14 +13,25 @@ TOP_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
             $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(ABSTRACT)/sf_slice.lef
 
+# Signals on M2 to M7, the clock on M4 to M7
+TOP_LAYERS := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
+
 TOP_CTS_KEY   := $(call key,$(TOP_PLACE_KEY), \
-                   flow/top/cts.tcl flow/common/summary.tcl $(TIMING_TCL) \
+                   flow/top/cts.tcl flow/common/clock_tree.tcl flow/common/summary.tcl $(TIMING_TCL) \
                    $(TOP_SDC) $(SIGNOFF_SDC))
-TOP_ROUTE_KEY := $(call key,$(TOP_CTS_KEY), \
-                   flow/top/route.tcl flow/common/summary.tcl $(TIMING_TCL) \
+TOP_ROUTE_KEY := $(call key,$(TOP_CTS_KEY) $(TOP_LAYERS), \
+                   flow/common/route.tcl flow/common/route_check.tcl flow/common/summary.tcl $(TIMING_TCL) \
                    $(TOP_SDC) $(SIGNOFF_SDC))
-TOP_FINAL_KEY := $(call key,$(TOP_ROUTE_KEY), \
-                   flow/top/final.tcl flow/top/report.tcl \
+TOP_ECO_KEY   := $(call key,$(TOP_ROUTE_KEY), \
+                   flow/common/eco.tcl flow/common/extract.tcl flow/top/clock_eco.tcl flow/common/clock_tree.tcl \
+                   flow/common/route_check.tcl flow/common/summary.tcl $(TIMING_TCL) \
+                   $(TOP_SDC) $(SIGNOFF_SDC) $(PLATFORM_DIR)/rcx_patterns.rules)
+# The final database comes from the routing stage, or with TOP_ROUTED=eco
+# from the ECO stage.
+TOP_ROUTED     ?= route
+TOP_ROUTED_KEY := $(if $(filter eco,$(TOP_ROUTED)),$(TOP_ECO_KEY),$(TOP_ROUTE_KEY))
+TOP_FINAL_KEY := $(call key,$(TOP_ROUTED_KEY) $(TOP_ROUTED), \
+                   flow/top/final.tcl flow/common/extract.tcl flow/top/report.tcl \
                    flow/common/summary.tcl $(TIMING_TCL) $(TOP_SDC) $(TOP_SHIFT_SDC) \
                    $(SIGNOFF_SDC) $(PLATFORM_DIR)/rcx_patterns.rules)
 TOP_GDS_KEY   := $(call key,$(TOP_FINAL_KEY) $(SLICE_GDS_KEY), \
@@ -30,7 +41,7 @@ TOP_ROUTED_PICTURE_KEY := $(call key,$(TOP_FINAL_KEY), \
                    flow/common/picture.tcl)
 
 # -----------------------------------------------------------------------------
-# Clock tree and routing
+# Clock tree, routing and ECO
 # -----------------------------------------------------------------------------
 $(TOP)/cts.$(TOP_CTS_KEY).done: $(TOP)/place.$(TOP_PLACE_KEY).done
 	$(call run_stage,sf_top clock tree,$(TOP)/logs/4_cts.log,$(TOP)/cts, \
@@ -39,18 +50,31 @@ $(TOP)/cts.$(TOP_CTS_KEY).done: $(TOP)/place.$(TOP_PLACE_KEY).done
 
 $(TOP)/route.$(TOP_ROUTE_KEY).done: $(TOP)/cts.$(TOP_CTS_KEY).done
 	$(call run_stage,sf_top routing,$(TOP)/logs/5_route.log,$(TOP)/route, \
-	  OUT_DIR=$(TOP) SDC=$(TOP_SDC) $(TOP_VIEWS) openroad -no_init -exit flow/top/route.tcl)
+	  OUT_DIR=$(TOP) SDC=$(TOP_SDC) $(TOP_VIEWS) $(TOP_LAYERS) openroad -no_init -exit flow/common/route.tcl)
 	@cat $(TOP)/route_summary.rpt
+
+# The register tree is balanced again, and slews and hold are repaired, on
+# extracted parasitics of the routed database, and what changed is routed
+# again. The extraction has a session of its own. The router routes the
+# whole design again from its guides (the slice's ECO, r11), which at the
+# top took as long as its routing stage, so the stage is not in the top's
+# chain: 'make TOP_ROUTED=eco top_final' takes it in.
+$(TOP)/eco.$(TOP_ECO_KEY).done: $(TOP)/route.$(TOP_ROUTE_KEY).done
+	$(call run_stage,sf_top ECO,$(TOP)/logs/5_eco.log,$(TOP)/eco, \
+	  { DB=$(TOP)/5_route.odb SPEF=$(TOP)/5_route.spef openroad -no_init -exit flow/common/extract.tcl && \
+	    OUT_DIR=$(TOP) SDC=$(TOP_SDC) $(TOP_VIEWS) $(TOP_LAYERS) ECO_HOOK=flow/top/clock_eco.tcl \
+	      openroad -no_init -exit flow/common/eco.tcl; })
+	@cat $(TOP)/eco_before.rpt
 
 # -----------------------------------------------------------------------------
 # Final database, parasitics and timing
 # -----------------------------------------------------------------------------
 # Extraction has a session of its own, and timing is reported in each mode
 # in a session of its own.
-$(TOP)/final.$(TOP_FINAL_KEY).done: $(TOP)/route.$(TOP_ROUTE_KEY).done
+$(TOP)/final.$(TOP_FINAL_KEY).done: $(TOP)/$(TOP_ROUTED).$(TOP_ROUTED_KEY).done
 	$(call run_stage,sf_top final,$(TOP)/logs/6_final.log,$(TOP)/final, \
-	  { OUT_DIR=$(TOP) ROUTED_DB=5_route.odb openroad -no_init -exit flow/top/final.tcl && \
-	    OUT_DIR=$(TOP) SPEF=$(TOP)/6_final.spef openroad -no_init -exit flow/top/final.tcl && \
+	  { OUT_DIR=$(TOP) ROUTED_DB=5_$(TOP_ROUTED).odb openroad -no_init -exit flow/top/final.tcl && \
+	    DB=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef openroad -no_init -exit flow/common/extract.tcl && \
 	    OUT_DIR=$(TOP) MODE=func SDC=$(TOP_SDC) $(TOP_VIEWS) \
 	      openroad -no_init -exit flow/top/report.tcl && \
 	    OUT_DIR=$(TOP) MODE=shift SDC=$(TOP_SHIFT_SDC) $(TOP_VIEWS) \
@@ -80,9 +104,10 @@ $(TOP)/routed_picture.$(TOP_ROUTED_PICTURE_KEY).done: $(TOP)/final.$(TOP_FINAL_K
 	  ODB=$(TOP)/6_final.odb PNG=$(TOP)/6_final.png \
 	  openroad -no_init -exit flow/common/picture.tcl)
 
-.PHONY: top_cts top_route top_final top_gds top_routed_picture
+.PHONY: top_cts top_route top_eco top_final top_gds top_routed_picture
 top_cts:            $(TOP)/cts.$(TOP_CTS_KEY).done
 top_route:          $(TOP)/route.$(TOP_ROUTE_KEY).done
+top_eco:            $(TOP)/eco.$(TOP_ECO_KEY).done
 top_final:          $(TOP)/final.$(TOP_FINAL_KEY).done
 top_gds:            $(TOP)/gds.$(TOP_GDS_KEY).done
 top_routed_picture: $(TOP)/routed_picture.$(TOP_ROUTED_PICTURE_KEY).done

@@ -11,11 +11,19 @@ set out_dir $::env(OUT_DIR)
 # Design, corners and constraints
 # -----------------------------------------------------------------------------
 source flow/common/corners.tcl
+source flow/common/clock_tree.tcl
 read_liberty -corner slow $::env(SLICE_LIB_SS)
 read_liberty -corner fast $::env(SLICE_LIB_FF)
 read_db $out_dir/4_place.odb
 read_sdc $::env(SDC)
 source flow/common/rc.tcl
+# The tree is balanced on placement estimates. On r09 extraction read the
+# top registers 13 to 42 ps earlier than the estimate with M5's values
+# (mean 24, spread widened from 42 to 54 ps), 3 to 23 ps with M6's and
+# 3 ps later to 19 ps earlier with M7's (standard deviations 8.9, 4.7 and
+# 3.7 ps; r09's tree, nominal SS). The trunks and taps run on M6 and M7,
+# so the top's clock nets take M7's values.
+set_wire_rc -clock -layer M7
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -27,123 +35,6 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
-
-# -----------------------------------------------------------------------------
-# Clock net helpers
-# -----------------------------------------------------------------------------
-proc place_buffer {master name x y} {
-    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] \
-        [expr {round($y - [$master getHeight] / 2.0)}]
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-proc clock_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $net setSigType CLOCK
-    return $net
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc loads_of {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
-proc output_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
-proc sta_pin {iterm} {
-    return [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
-}
-
-proc is_register {inst} {
-    set master [$inst getMaster]
-    return [expr {[$master isSequential] && ![$master isBlock] && ![is_gate $inst]}]
-}
-
-proc is_gate {inst} {
-    return [string match ICG* [[$inst getMaster] getName]]
-}
-
-proc is_buffer {inst} {
-    return [string match BUF* [[$inst getMaster] getName]]
-}
-
-proc mean_arrival {iterms} {
-    set total 0.0
-    foreach iterm $iterms {
-        set total [expr {$total + [get_property [sta_pin $iterm] arrival_max_rise]}]
-    }
-    return [expr {$total / [llength $iterms]}]
-}
-
-# Register clock pins below a net, through buffers and clock gates
-proc registers_below {net} {
-    set found {}
-    foreach iterm [loads_of $net] {
-        set inst [$iterm getInst]
-        if {[is_register $inst]} {
-            lappend found $iterm
-        } elseif {([is_buffer $inst] || [is_gate $inst]) && [output_of $inst] ne "NULL"} {
-            lappend found {*}[registers_below [output_of $inst]]
-        }
-    }
-    return $found
-}
-
-# A buffer between a net and some of its loads
-proc insert_delay {loads master name} {
-    set net [[lindex $loads 0] getNet]
-    set x_sum 0
-    set y_sum 0
-    foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        incr x_sum $x
-        incr y_sum $y
-    }
-    set count [llength $loads]
-    set buffer [place_buffer $master $name [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
-    [$buffer findITerm A] connect $net
-    set delayed [clock_net $name]
-    [$buffer findITerm Y] connect $delayed
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $delayed
-    }
-    return $buffer
-}
-
-proc remove_delay {buffer} {
-    set input  [[$buffer findITerm A] getNet]
-    set output [output_of $buffer]
-    foreach iterm [loads_of $output] {
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-}
 
 # -----------------------------------------------------------------------------
 # Slice clock pins
@@ -322,34 +213,6 @@ foreach iterm $root_loads {
 # at most 8 loads each.
 set split_limit 8
 
-# Halves a list of {iterm x y} across its longer side until each part holds
-# at most the limit
-proc split_by_location {loads limit} {
-    if {[llength $loads] <= $limit} {
-        return [list $loads]
-    }
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat \
-        [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [split_by_location [lrange $sorted $half end] $limit]]
-}
-
-proc tree_buffers {net} {
-    set found {}
-    foreach iterm [loads_of $net] {
-        set inst [$iterm getInst]
-        if {[is_buffer $inst] && [output_of $inst] ne "NULL"} {
-            lappend found $inst {*}[tree_buffers [output_of $inst]]
-        }
-    }
-    return $found
-}
-
 set copies 0
 foreach buffer [tree_buffers $branch_net] {
     set output [output_of $buffer]
@@ -489,155 +352,13 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 # Balance
 # -----------------------------------------------------------------------------
-# The tree builder matched its register tree to the clock gates' tree with
-# a chain of delay buffers, and balances gated against free branches
-# coarsely. The chain is taken out first, wherever a buffer drives a
-# single buffer close by. The tree is then balanced level by level from
-# the root on delays alone: each subtree gets delay buffers ahead of it
-# until its latest register is within the tolerance of the latest in the
-# tree. Clock gates and the registers on a net count as one subtree each.
-# Registers straight on a tree net beside buffers are a level short, and
-# came 35 ps early. Each such group gets a leaf buffer of its own. The tree
-# builder's dummy loads, buffers that drive nothing, do not count.
-set group_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt]
-set leaves_added 0
-foreach buffer [tree_buffers $branch_net] {
-    set output [output_of $buffer]
-    set registers {}
-    set buffers 0
-    foreach iterm [loads_of $output] {
-        set inst [$iterm getInst]
-        if {[is_register $inst]} {
-            lappend registers $iterm
-        } elseif {([is_buffer $inst] || [is_gate $inst]) && [output_of $inst] ne "NULL"} {
-            incr buffers
-        }
-    }
-    if {[llength $registers] && $buffers} {
-        insert_delay $registers $group_master [$buffer getName]_leaf
-        incr leaves_added
-    }
-}
-puts "cts: $leaves_added register groups beside buffers get a leaf buffer"
-
-set chained 0
-foreach buffer [tree_buffers $branch_net] {
-    set output [output_of $buffer]
-    set loads  [loads_of $output]
-    if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
-        continue
-    }
-    lassign [$buffer getLocation] x y
-    lassign [[[lindex $loads 0] getInst] getLocation] load_x load_y
-    if {abs($x - $load_x) + abs($y - $load_y) < 30 * $dbu} {
-        remove_delay $buffer
-        incr chained
-    }
-}
-puts "cts: $chained chained delay buffers removed"
-estimate_parasitics -placement
-
-# Subtrees below a net: {inputs registers subnet}, where subnet is the
-# buffer's output for a subtree that splits further
-proc subtrees_of {net} {
-    set subtrees {}
-    set direct {}
-    foreach iterm [loads_of $net] {
-        set inst [$iterm getInst]
-        set output [output_of $inst]
-        if {[is_register $inst]} {
-            lappend direct $iterm
-        } elseif {$output eq "NULL"} {
-            continue
-        } elseif {[is_gate $inst]} {
-            set registers [registers_below $output]
-            if {[llength $registers]} {
-                lappend subtrees [list [list $iterm] $registers ""]
-            }
-        } elseif {[is_buffer $inst]} {
-            set registers [registers_below $output]
-            if {[llength $registers]} {
-                lappend subtrees [list [list $iterm] $registers $output]
-            }
-        }
-    }
-    if {[llength $direct]} {
-        lappend subtrees [list $direct $direct ""]
-    }
-    return $subtrees
-}
-
-proc latest_arrival {iterms} {
-    return [tcl::mathfunc::max {*}[lmap iterm $iterms {
-        get_property [sta_pin $iterm] arrival_max_rise
-    }]]
-}
-
+# Leaf buffers for registers beside buffers, the tree builder's delay
+# chains out, then level by level on nominal delays
+# (flow/common/clock_tree.tcl).
 set tolerance   10.0
 set delay_small [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_vt]
-set delay_group [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt]
+balance_registers $branch_net $tolerance $primary_vt clock_delay 1
 set register_pins [registers_below $branch_net]
-set latest [latest_arrival $register_pins]
-puts [format "cts: %d registers from %.1f to %.1f ps before balancing" [llength $register_pins] \
-    [tcl::mathfunc::min {*}[lmap iterm $register_pins {get_property [sta_pin $iterm] arrival_max_rise}]] $latest]
-
-# A delay buffer that pushes its subtree more than half the tolerance past
-# the latest register would raise the whole tree's insertion. It is taken
-# out again, the subtree stays early, and its own parts are delayed on the
-# next level instead. Trying larger buffers there shifted other subtrees
-# and raised the latest register by 20 ps.
-set delays 0
-set refused [dict create]
-set level 0
-set nets [list $branch_net]
-while {[llength $nets]} {
-    set subtrees {}
-    foreach net $nets {
-        lappend subtrees {*}[subtrees_of $net]
-    }
-    for {set pass 1} {$pass <= 4} {incr pass} {
-        set added {}
-        foreach subtree $subtrees {
-            lassign $subtree inputs registers
-            set key [lindex $inputs 0]
-            set need [expr {$latest - [latest_arrival $registers]}]
-            if {$need > $tolerance && ![dict exists $refused $key]} {
-                set master [expr {[llength $inputs] > 2 ? $delay_group : $delay_small}]
-                set buffer [insert_delay $inputs $master clock_delay_$delays]
-                lappend added [list $buffer $key $registers]
-                incr delays
-            }
-        }
-        if {![llength $added]} {
-            break
-        }
-        estimate_parasitics -placement
-
-        set removed 0
-        foreach entry $added {
-            lassign $entry buffer key registers
-            if {[latest_arrival $registers] - $latest > $tolerance / 2} {
-                remove_delay $buffer
-                dict set refused $key 1
-                incr removed
-            }
-        }
-        if {$removed} {
-            estimate_parasitics -placement
-        }
-        puts "cts: level $level pass $pass, [llength $added] delay buffers, $removed taken out"
-    }
-    set nets {}
-    foreach subtree $subtrees {
-        if {[lindex $subtree 2] ne ""} {
-            lappend nets [lindex $subtree 2]
-        }
-    }
-    incr level
-}
-set arrivals [lmap iterm $register_pins {get_property [sta_pin $iterm] arrival_max_rise}]
-puts [format "cts: %d delay buffers, registers from %.1f to %.1f ps" $delays \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # -----------------------------------------------------------------------------
 # Register branch delay
@@ -769,10 +490,13 @@ puts [exec cat $out_dir/cts_summary_before_repair.rpt]
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
-# Hold keeps 10 ps for the difference between these estimates and
-# extracted parasitics, and for flat timing across the slice boundary.
+# Hold keeps 20 ps for the difference between these estimates and
+# extracted parasitics, and for flat timing across the slice boundary: with
+# 10 ps here and at global route, extraction read scan hops 17 ps shorter
+# than global route did, and hold missed by 7.4 ps (r09, r10). The routed
+# top has no ECO stage in its chain (see flow/top/backend.mk).
 repair_timing -setup -setup_margin 20 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin 20 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

@@ -1,27 +1,14 @@
 # =============================================================================
 # final.tcl : top fill, final database, DEF and netlist
 # =============================================================================
+# The parasitics are extracted from the final database afterwards, in a
+# session of its own (flow/common/extract.tcl).
 
 source flow/common/libraries.tcl
 set_thread_count $::env(THREADS)
 
 set out_dir $::env(OUT_DIR)
 source flow/common/corners.tcl
-
-# -----------------------------------------------------------------------------
-# Parasitics
-# -----------------------------------------------------------------------------
-# Extraction drops the router's patches from the database in memory, so it
-# runs in a session of its own, started with SPEF set, once the final
-# database is written. The kit has one set of rules, used at both corners.
-if {[info exists ::env(SPEF)]} {
-    read_db $out_dir/6_final.odb
-    source $platform_dir/setRC.tcl
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $::env(SPEF)
-    exit
-}
 
 read_db $out_dir/$::env(ROUTED_DB)
 

@@ -1,6 +1,8 @@
 # =============================================================================
-# route.tcl : top global route, repair and detailed route
+# route.tcl : global route, repair and detailed route of either level
 # =============================================================================
+# SIGNAL_LAYERS and CLOCK_LAYERS give the level's routing layers. At the
+# top, SLICE_LIB_SS and SLICE_LIB_FF give the slice's timing views.
 
 source flow/common/libraries.tcl
 set_thread_count $::env(THREADS)
@@ -11,19 +13,23 @@ set out_dir $::env(OUT_DIR)
 # Design, corners and constraints
 # -----------------------------------------------------------------------------
 source flow/common/corners.tcl
-read_liberty -corner slow $::env(SLICE_LIB_SS)
-read_liberty -corner fast $::env(SLICE_LIB_FF)
+if {[info exists ::env(SLICE_LIB_SS)]} {
+    read_liberty -corner slow $::env(SLICE_LIB_SS)
+    read_liberty -corner fast $::env(SLICE_LIB_FF)
+}
 read_db $out_dir/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/common/rc.tcl
+# The platform gives M8 and M9 no resistance; the top's supplies are there.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
 # scan_en and test_mode are free only for buffering and hold repair, and
-# setup repair leaves their paths alone, as in the clock tree stage.
+# setup repair leaves their paths alone, as in the clock tree stage. Both
+# modes hold them at sign-off, and shift runs at 10 ns.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 set_dont_use [get_lib_cells $dont_use_cells]
@@ -31,11 +37,12 @@ set_dont_use [get_lib_cells $dont_use_cells]
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
-# Signals take M2 to M7. The slices block M1 to M6 over their whole area
-# and leave M7 to the buses that cross the rows, and the supplies are on
-# M7 straps, M8 and M9.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# The slice keeps M7 free for the top and routes on M2 to M6. The top
+# routes on M2 to M7: the slices block M1 to M6 over their whole area and
+# leave M7 to the buses that cross the rows, and the supplies are on M7
+# straps, M8 and M9.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
 
 pin_access
 global_route -congestion_report_file $out_dir/5_congestion.rpt -verbose
@@ -47,7 +54,12 @@ write_slack_summary $out_dir/route_summary_before_repair.rpt grt
 # -----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # -----------------------------------------------------------------------------
-repair_design
+# Slews are held 20% under their limit, and no net drives more than 40
+# pins: extraction read the slice's scan-enable pins 2% over the limit
+# after a repair to the limit on this estimate (r08), and 6% over after a
+# repair with 10% to spare, on a 77-pin net (r11).
+set_max_fanout 40 [current_design]
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -92,30 +104,12 @@ detailed_route \
     -drc_report_iter_step 5 \
     -verbose 1
 
-set antenna_nets [check_antennas -report_file $out_dir/5_2_antennas.rpt]
-if {$antenna_nets > 0} {
-    error "$antenna_nets nets break antenna rules after detailed route"
-}
-
 # -----------------------------------------------------------------------------
 # Checkpoint
 # -----------------------------------------------------------------------------
+# The database is written first, so that a failed check leaves it to read.
 report_design_area
 write_db $out_dir/5_route.odb
 
-# The router's own report lists every marker that it left
-set violations 0
-if {![file exists $out_dir/5_route_drc.rpt]} {
-    error "the router wrote no violation report"
-}
-set channel [open $out_dir/5_route_drc.rpt]
-foreach line [split [read $channel] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-        incr violations
-    }
-}
-close $channel
-puts "router violations: $violations"
-if {$violations > 0} {
-    error "$violations routing violations, see $out_dir/5_route_drc.rpt"
-}
+source flow/common/route_check.tcl
+check_routing $out_dir/5_route_drc.rpt $out_dir/5_2_antennas.rpt

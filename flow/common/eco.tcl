@@ -1,0 +1,259 @@
+# =============================================================================
+# eco.tcl : slew and hold repair on extracted parasitics of a routed level
+# =============================================================================
+# It repairs on the parasitics of 5_route.spef, which flow/common/extract.tcl
+# writes in a session of its own, routes what changed and writes
+# 5_eco.odb. SIGNAL_LAYERS and CLOCK_LAYERS give the level's routing
+# layers, SLICE_LIB_SS and SLICE_LIB_FF the slice's views at the top, and
+# ECO_HOOK a script of the level's own changes.
+
+source flow/common/libraries.tcl
+set_thread_count $::env(THREADS)
+
+set out_dir $::env(OUT_DIR)
+source flow/common/corners.tcl
+
+# -----------------------------------------------------------------------------
+# Design, constraints and parasitics
+# -----------------------------------------------------------------------------
+# The SPEF is read before the SDC, whose port delays need the clock
+# arrivals, and again after it, because a load set later is timed wrongly
+# until the parasitics are read anew. The kit has one set of extraction
+# rules, read at both corners.
+if {[info exists ::env(SLICE_LIB_SS)]} {
+    read_liberty -corner slow $::env(SLICE_LIB_SS)
+    read_liberty -corner fast $::env(SLICE_LIB_FF)
+}
+read_db $out_dir/5_route.odb
+set spef $out_dir/5_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source flow/common/rc.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+
+# scan_en and test_mode are free only for buffering and hold repair, as in
+# the earlier stages.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+set_dont_use [get_lib_cells $dont_use_cells]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+source flow/common/summary.tcl
+write_slack_summary $out_dir/eco_summary_before.rpt eco
+set report_file $out_dir/eco_before.rpt
+report_worst_slack -max > $report_file
+report_worst_slack -min >> $report_file
+report_check_types -max_slew -max_capacitance -violators >> $report_file
+
+# -----------------------------------------------------------------------------
+# Net snapshot
+# -----------------------------------------------------------------------------
+# A net is routed again when one of its pins changed or moved. The
+# threshold-voltage flavours of a cell share its layout but for the
+# implant, so a cell swapped between them keeps its footprint.
+set block [ord::get_db_block]
+proc footprint {master_name} {
+    return [regsub {_ASAP7_75t_(L|R|SL)$} $master_name {}]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+            [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [list [$bterm getName]]
+    }
+    return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before [$net getName] [net_pins $net]
+    }
+}
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# -----------------------------------------------------------------------------
+# Level's own changes
+# -----------------------------------------------------------------------------
+# ECO_HOOK names a script of the level's own, run here on the extracted
+# parasitics, ahead of the repair and inside the net snapshot.
+if {[info exists ::env(ECO_HOOK)]} {
+    source $::env(ECO_HOOK)
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+# The router routes the whole design again from its guides, however small
+# the change, and on the slice that left M1 and M2 spacing markers that did
+# not clear (927 after its first pass and 890 after its second, r11). A
+# slew is therefore mended first by swapping the net's driver to its SLVT
+# flavour, which moves no wire; only what that leaves is buffered. Slews
+# are held 10% under the limit, and hold keeps 5 ps, since flat timing
+# across the slice boundary read hold inside a block up to 6 ps worse than
+# the block alone.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set pins {}
+    foreach line [split [sta::redirect_string_end] "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+set swapped 0
+foreach pin [slew_violators] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> base]} {
+            continue
+        }
+        set fast [[ord::get_db] findMaster ${base}SL]
+        if {$fast ne "NULL" && [$fast getWidth] == [[$inst getMaster] getWidth]} {
+            $inst swapMaster $fast
+            incr swapped
+        }
+    }
+}
+set slews_left [llength [slew_violators]]
+puts "eco: $swapped drivers swapped to SLVT, $slews_left pins over the slew limit"
+
+global_route -start_incremental
+if {$slews_left} {
+    repair_design -slew_margin 10
+}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+
+# Only new cells move in legalization, so that routed neighbours keep their
+# pins under their wires.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
+        [footprint [dict get $before_cells [$inst getName]]] eq [footprint [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set report_file $out_dir/eco_after.rpt
+report_worst_slack -max > $report_file
+report_worst_slack -min >> $report_file
+report_check_types -max_slew -max_capacitance -violators >> $report_file
+
+set new_cells 0
+set resized 0
+dict for {name master} $before_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+        incr resized
+    }
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $before_cells [$inst getName]]} {
+        incr new_cells
+    }
+}
+
+set changed {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend changed $name
+    }
+}
+puts "eco: $new_cells cells added, $resized resized, [llength $changed] nets routed again"
+global_route -end_incremental
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+# The router can stop on a pin of a net that the repair did not touch,
+# which it can no longer reach (DRT-1231). The wires of that pin's cell
+# are then taken out too, and the route runs again, at most three times.
+# When no net changed, the routing of 5_route.odb stands as it is, with
+# its router report.
+set drc_report $out_dir/5_eco_drc.rpt
+if {![llength $changed]} {
+    puts "eco: no net changed, the routed wires stand"
+    set drc_report $out_dir/5_route_drc.rpt
+} else {
+    set attempt 1
+    while {1} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc $out_dir/5_eco_drc.rpt \
+                -drc_report_iter_step 5 \
+                -verbose 1
+        } message]
+        set router_log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set pins [lmap {match pin} \
+            [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $router_log] {set pin}]
+        if {$attempt >= 3 || ![llength $pins]} {
+            error "eco: detailed route stopped: $message"
+        }
+        foreach pin $pins {
+            set inst_name [file dirname $pin]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ ""} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                error "eco: the router named $pin, which is not in the design"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            puts "eco: wires of $inst_name taken out after DRT-1231"
+        }
+        incr attempt
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Checkpoint
+# -----------------------------------------------------------------------------
+global_connect
+report_design_area
+write_db $out_dir/5_eco.odb
+
+source flow/common/route_check.tcl
+check_routing $drc_report $out_dir/5_eco_antennas.rpt
