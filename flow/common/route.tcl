@@ -54,11 +54,12 @@ write_slack_summary $out_dir/route_summary_before_repair.rpt grt
 # -----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # -----------------------------------------------------------------------------
-# Slews are held 20% under their limit, and no net drives more than 40
-# pins: extraction read the slice's scan-enable pins 2% over the limit
-# after a repair to the limit on this estimate (r08), and 6% over after a
-# repair with 10% to spare, on a 77-pin net (r11).
-set_max_fanout 40 [current_design]
+# Slews are held 20% under their limit: extraction read the slice's
+# scan-enable pins 2% over the limit after a repair to the limit on this
+# estimate (r08), and 6% over after a repair with 10% to spare, on a 77-pin
+# net (r11). A fanout limit of 40 as well made the repair split 83 nets
+# with BUFx2 drivers, and extraction read 417 pins over the slew limit, up
+# to 440 ps (r11), so fanout is left free.
 repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
@@ -66,7 +67,10 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+# Hold keeps 15 ps: the routed slice held by +3.9 ps at FF on extraction
+# after 10 ps here (r11), and flat timing reads hold inside a block a few
+# ps worse than the block alone.
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/5_congestion_repair.rpt
