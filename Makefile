@@ -265,9 +265,9 @@ signoff: slice top_gds top_routed_picture
 # fault under tests/.
 #
 # The top's checks run on its routed database and netlist with the routed
-# slice below. The top has no routing stage in this Makefile yet, so they
-# fail until TOP_FINAL_ODB and TOP_FINAL_V exist. 'make scan_shift_top
-# TOP_FINAL_ODB=...' runs the flush on an earlier stitched top.
+# slice below, so they fail until the top's final stage has written
+# TOP_FINAL_ODB and TOP_FINAL_V. 'make scan_shift_top TOP_FINAL_ODB=...'
+# runs the flush on an earlier stitched top.
 TOP_FINAL_ODB ?= $(TOP)/6_final.odb
 TOP_FINAL_V   ?= $(TOP)/6_final.v
 

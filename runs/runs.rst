@@ -25,4 +25,6 @@ r07    sf_top      placement     +9.6      0        --      --        --     -- 
 r08    sf_slice    sign-off      +87.9     0        +6.5    0         0      11,899        ``r08_slice_routed.rst``
 r09    sf_top      final         +49.9     0        -3.9    0         --     --            ``r09_top_scan_cts.rst``
 r10    sf_top      sign-off      +49.8     0        -3.9    0         0      136,794       ``r10_top_signoff.rst``
+r11    sf_slice    final         +20.8     0        +3.9    0         0      --            ``r11_slice_balance.rst``
+r12    sf_slice    sign-off      +30.7     0        +5.1    0         0      11,899        ``r12_slice_signoff.rst``
 =====  ==========  ============  ========  =======  ======  ========  =====  ============  ============================

@@ -3,18 +3,18 @@ sf_slice,bench_decision_latency_cycles,8
 sf_slice,bench_local_requests_per_cycle,1
 sf_slice,bench_remote_requests_per_cycle,1
 sf_slice,bench_same_slice_local_requests_per_cycle,0.451
-sf_slice,cell_area_um2,3141.38
+sf_slice,cell_area_um2,3196.33
 sf_slice,core_area_um2,11169.6
 sf_slice,die_area_um2,11899
 sf_slice,excepted_endpoints,0
 sf_slice,exceptions,4
-sf_slice,hold_slack_ns,0.006475
+sf_slice,hold_slack_ns,0.005118
 sf_slice,period_ns,1.111
-sf_slice,power_mw,20.4061
-sf_slice,setup_slack_ns,0.087862
+sf_slice,power_mw,20.4624
+sf_slice,setup_slack_ns,0.030696
 sf_slice,synth_cells,14837
 sf_slice,timed_endpoints,18096
-sf_slice,wire_length_um,130653
+sf_slice,wire_length_um,130738
 sf_top,bench_decision_latency_cycles,8
 sf_top,bench_local_requests_per_cycle,1
 sf_top,bench_remote_requests_per_cycle,1

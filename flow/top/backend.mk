@@ -19,7 +19,11 @@ TOP_LAYERS := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
 TOP_CTS_KEY   := $(call key,$(TOP_PLACE_KEY), \
                    flow/top/cts.tcl flow/common/clock_tree.tcl flow/common/summary.tcl $(TIMING_TCL) \
                    $(TOP_SDC) $(SIGNOFF_SDC))
-TOP_ROUTE_KEY := $(call key,$(TOP_CTS_KEY) $(TOP_LAYERS), \
+# Detailed routing is most of the top's build and runs with nothing else
+# beside it, so it takes more threads than the other stages. The count is
+# pinned like THREADS, since a routing repeats exactly only at one count.
+TOP_ROUTE_THREADS ?= 14
+TOP_ROUTE_KEY := $(call key,$(TOP_CTS_KEY) $(TOP_LAYERS) $(TOP_ROUTE_THREADS), \
                    flow/common/route.tcl flow/common/route_check.tcl flow/common/summary.tcl $(TIMING_TCL) \
                    $(TOP_SDC) $(SIGNOFF_SDC))
 TOP_ECO_KEY   := $(call key,$(TOP_ROUTE_KEY), \
@@ -50,7 +54,8 @@ $(TOP)/cts.$(TOP_CTS_KEY).done: $(TOP)/place.$(TOP_PLACE_KEY).done
 
 $(TOP)/route.$(TOP_ROUTE_KEY).done: $(TOP)/cts.$(TOP_CTS_KEY).done
 	$(call run_stage,sf_top routing,$(TOP)/logs/5_route.log,$(TOP)/route, \
-	  OUT_DIR=$(TOP) SDC=$(TOP_SDC) $(TOP_VIEWS) $(TOP_LAYERS) openroad -no_init -exit flow/common/route.tcl)
+	  THREADS=$(TOP_ROUTE_THREADS) OUT_DIR=$(TOP) SDC=$(TOP_SDC) $(TOP_VIEWS) $(TOP_LAYERS) \
+	  openroad -no_init -exit flow/common/route.tcl)
 	@cat $(TOP)/route_summary.rpt
 
 # The register tree is balanced again, and slews and hold are repaired, on

@@ -11,10 +11,10 @@ hardened slices (`sf_slice`) under a shared top (`sf_top`).
 
 ![Routed slice](runs/sf_slice_routed.png)
 
-The block is not signed off. The slice is routed and streamed to GDS, and
-its full sign-off run in both modes is OPEN with one row in
-`signoff/pending` (a scan-enable slew of 326 ps against 320 ps). The top
-is routed on views of the routed slice and streamed to GDS (r09), and its
+The block is not signed off. The slice is signed off: its clock tree was
+balanced (r11), it was routed again and streamed to GDS, and its full
+sign-off run in both modes ended SIGNOFF PASS (r12). The top was routed
+on views of the earlier slice of r08 and streamed to GDS (r09), and its
 first full sign-off run (r10) ended SIGNOFF FAIL: 22 checks passed; the
 configuration gaps that it found (structure, crossings, equiv, rtl, and the
 supply sources of the IR check) are closed and passed again with `--only`
@@ -36,24 +36,25 @@ FF for hold.
 | Remote requests per cycle | 0.99 | 1.000 | bench `workload`, r03, r08 |
 | Mutants caught, all / control | 85% / 70% | top 28 of 30 / 20 of 20, slice 29 of 30 / 19 of 20 | r03, r08 |
 | Line and branch coverage | 90% each | slice 100% / 100%, top 98.8% / 98.6% | r08, CI |
-| Slice cells, synthesized and routed | about 21,000 | 14,837 and 18,173 | r08 |
+| Slice cells, synthesized and routed | about 21,000 | 14,837 and 18,919 | r12 |
 | Top cells of its own, placed with scan | about 11,000 | 15,916 (19,984 after the clock tree) | r09 |
 | Block cells, routed top and eight routed slices | about 179,000 | 165,522 | r10 |
-| Slice setup slack, routed, func | 0 ps | +87.9 ps (SS) | r08 |
-| Slice hold slack, routed | 0 ps | +6.5 ps (FF) | r08 |
-| Slice router and deck violations | 0 | 0 and 0 | r08 |
-| Slice static IR drop | 1.0% | 0.51% | r08 |
-| Slice clock latency and skew (sign-off) | -- | 222.9 ps mean, 45.0 ps | r08 |
+| Slice setup slack, routed, func | 0 ps | +30.7 ps (SS) | r12 |
+| Slice hold slack, routed | 0 ps | +5.1 ps (FF) | r12 |
+| Slice router and deck violations | 0 | 0 and 0 (deck on 36 of 130 windows) | r12 |
+| Slice static IR drop | 1.0% | 0.51% | r12 |
+| Slice worst slew (sign-off) | 320 ps | 290.5 ps (SS) | r12 |
+| Slice clock latency and skew (sign-off) | -- | 236.8 ps mean, 30.7 ps | r12 |
 | Top clock tree: slice pins, top registers | 280 ps, balanced to slice registers | 240.3 to 240.5 ps; 411.7 to 454.0 ps against 408.5 to 464.7 ps inside the slices (nominal, SS) | r09 |
-| SLVT share | at most 28% | slice 10.9%, routed top 5.6%, block 10.3% | r10 |
-| Scan shift | every chain | slice 4 of 4 chains (routed), top 17 of 17 chains (routed top over the routed slice) | r09, r10 |
+| SLVT share | at most 28% | slice 10.5% (r12); routed top 5.6%, block 10.3% (r10, on the r08 slice) | r10, r12 |
+| Scan shift | every chain | slice 4 of 4 chains (routed, r12), top 17 of 17 chains (routed top over the r08 slice, r10) | r10, r12 |
 | Four-state reset simulation | no control output unknown | PASS on the routed top over the routed slice | r10 |
 | Top routing | 0 violations | 0 after 12 passes | r09 |
 | Top timing, extracted, slices by Liberty | 0 ps | func setup +49.9 ps (SS), hold -7.4 ps (SS, 7 endpoints) and -3.9 ps (FF, 3); shift hold +9.5 ps (FF) | r09 |
 | Insertion delay, skew, flat | 590 ps, 100 ps | 466.6 ps, 122.9 ps (skew missed) | r09 |
 | Flat timing, both levels | 0 ps | func setup +52.5 ps (SS), hold -7.4 ps (SS, 7 top endpoints on scan hops), -3.9 ps (FF); shift setup +793.2 ps, hold +30.9 ps (SS) and +9.5 ps (FF) | r09 |
 | Static IR drop, top, at the bump feed points | 2.0% | VDD 1.50%, VSS 1.56% (`--only ir`, five points a strap under each bump) | r10 |
-| Sign-off | SIGNOFF PASS | slice OPEN (one pending row); top FAIL, 22 passed (four configuration gaps since closed; hold, slew; levels open) | r08, r10 |
+| Sign-off | SIGNOFF PASS | slice PASS, 27 passed; top FAIL, 22 passed (four configuration gaps since closed; hold, slew; levels open) | r12, r10 |
 
 The block is smaller than the planned 179,000 cells: even at the largest
 accepted tracker depth of 48 the slice synthesizes to 14,837 cells. No
@@ -61,40 +62,44 @@ logic was added to reach a size.
 
 ## Open items
 
-- The slice's scan-enable slew (16 pins at 326 ps, SS, against 320 ps) is
-  pending. A repair on the routed database stopped at DRT-1231 (r08); the
-  slice is to be routed again with a 10% slew margin in its routing stage.
+- The top's layout (r09) and sign-off run (r10) stand on the slice of
+  r08. The slice has since been balanced and routed again (r11, r12), so
+  the top's figures in this page are not yet those of a top built on the
+  signed-off slice.
 - The top misses hold by up to 7.4 ps at 7 endpoints (SS), 5 (TT) and 3
   (FF), in both modes, on scan hops into SI pins, in its sign-off run
   (r10) and flat; and two scan-enable pins of north-strip pin registers
-  reach 346 ps against 320 ps. Both are for the new ECO stage, which has
-  not run on the top yet.
+  reach 346 ps against 320 ps. The top is to be built again on the new
+  slice, with 20 ps of hold kept at its tree stage and slews held 20%
+  under their limit at global route.
+- The flat clock skew is 122.9 ps against 100 ps (r09). Inside each slice
+  copy alone it was already about 104 ps; the slice's tree is now balanced
+  (r11), and the top's tree is estimated with wire values that matched
+  r09's extraction better. The top has not been built on them yet.
 - The top's sign-off configuration was completed after r10 (reserved and
   sub-region message bits, the ring crossing, the slices' scan inputs, the
   bump feed points); those checks passed with `--only` on the r10 layout,
   not yet inside a full run.
-- The flat clock skew is 122.9 ps against 100 ps (r09).
-- `flow/common/summary.tcl` reports the first path found rather than the
-  worst, so the stage summaries can overstate setup slack (the top's read
-  +552.4 ps where its full report gives +49.9 ps). The fix changes the
-  slice's stage keys, so it waits for the slice's next routing.
-- The flow scripts of the two levels repeat each other in places (session
-  set-up, timing reports, the tie check of the scan stitchers, the detailed
-  route and its violation count). The slice's scripts are frozen with its
-  routed database, so the shared parts move into `flow/common` when the
-  slice is next routed.
+- The ECO stage routes the whole level again from its guides, however
+  small the change, and on the slice that left M1 and M2 spacing markers
+  that did not clear (r11). It is written and run, but not in either
+  level's chain; fixes that need new cells go into the routing stage.
+- The delay buffers of the clock tree balance share their names with their
+  nets. The final stage renames such nets before extraction, but the ECO
+  stage's extraction of the routed database leaves those clock nets
+  without parasitics.
+- The levels' floorplan, placement and clock tree scripts still repeat
+  each other in parts (the scan swap, timing repair and reports), as do
+  the two scan stitchers' checks and the session set-up of the routing and
+  ECO stages. Routing, ECO, extraction and the clock helpers are shared in
+  `flow/common`.
 - The four data synchronizers' second stages are scanned, because synthesis
   names them after the nets they drive and the floorplan stage matches
   synchronizer stages by name. No chain holds or ends on a first stage.
 - Four mutant survivors are argued unreachable in `doc/verification.rst`
   section 8. The bench is not readable by Icarus, so the four-state reset
   check runs on netlists.
-- Hold at FF inside the slice is +6.5 ps, which flat timing can reduce by a
-  few ps.
-- The top's clock tree was built by an earlier revision of
-  `flow/top/cts.tcl` than the committed one, so `make` builds the top's
-  tree and routing again.
-- The top's clock tree stage inserts 3,033 hold buffers, 2,330 of them on
+- The top's clock tree stage inserted 3,033 hold buffers, 2,330 of them on
   short scan hops (r09). Whether they crowd the rows where the router's
   violations were was not examined.
 
@@ -111,7 +116,7 @@ failing test that calls for it.
 | `rtl/` | SystemVerilog RTL: `common/` package and wrappers, `slice/`, `top/` |
 | `tb/` | top-level testbench, reference model, neighbour models, macro models |
 | `model/` | Murphi protocol models (`make model`) |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `flow/` | Yosys and OpenROAD scripts: `slice/` and `top/` stages of one level, `common/` stages and code of both (routing, ECO, clock tree balance) |
 | `constraints/` | SDC by level and mode |
 | `designs/`, `signoff/` | design descriptions and sign-off configuration with the locked limits |
 | `scripts/`, `tests/` | the project's own checks and their fault cases |
