@@ -121,9 +121,11 @@ that run is only a clock-to-output and a buffer.
 
 As built, the slice's constraints carry these budgets unchanged, and the
 scan ports take 444 ps, 40% of the shift period. The routed slice meets
-them with +87.9 ps of setup slack at SS (run r08). The top's side of each
-budget is shown only by flat timing across both levels, which has not yet
-been run on a routed top.
+them with +30.7 ps of setup slack at SS (run r12). The top's side of each
+budget is shown only by flat timing across both levels: on the routed top
+over the routed slice (run r13) setup is met by +10.0 ps at SS, and hold
+at FF misses by up to 4.6 ps on four paths from top registers into slices
+1 and 5, whose clock arrives late from the west half of the top's tree.
 
 The slice's ports as built are listed below by group, 188 signal pins in
 all besides the clock and the supplies.

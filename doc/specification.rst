@@ -293,8 +293,8 @@ top routes signals on M2 to M7 and carries its supply straps on M8 and M9.
 ------------------
 
 The sizes below replace the planning estimates. The slice figures are from
-its routed database (run r08), the top figures from its placement with scan
-chains and its clock tree (run r09).
+its routed database (run r12), the top figures from its placement with scan
+chains and its routed database (run r13).
 
 =================================  ===================  =====================
 Item                               Planned              As built
@@ -302,18 +302,18 @@ Item                               Planned              As built
 slice core                         about 120 x 92 um    120.26 x 92.88 um
 slice die                          --                   122.42 x 97.20 um
 slice cells, synthesized           about 21,000         14,837
-slice cells, routed                --                   18,173
-slice utilization, routed          53% at placement     56.8%
+slice cells, routed                --                   18,919
+slice utilization, routed          53% at placement     57.3%
 top die                            528 x 244 um         537.84 x 254.34 um
-top cells, placed with scan        about 11,000         15,916
-top cells after the clock tree     --                   19,984
-block cells                        about 179,000        about 165,400
+top cells, placed with scan        about 11,000         15,910
+top cells, routed                  --                   22,447
+block cells                        about 179,000        173,799
 =================================  ===================  =====================
 
-The block count is the top's cells after its clock tree and eight times the
-routed slice's. The slice is smaller than planned because its logic at the
+The block count is the routed top's cells and eight times the routed
+slice's. The slice is smaller than planned because its logic at the
 accepted tracker depth of 48 needs fewer cells than estimated, and the top
-is larger because of its repair buffers and the 3,033 hold buffers of the
+is larger because of its repair buffers and the 5,124 hold buffers of the
 clock tree stage.
 
 6 Clocking

@@ -13,15 +13,14 @@ hardened slices (`sf_slice`) under a shared top (`sf_top`).
 
 The block is not signed off. The slice is signed off: its clock tree was
 balanced (r11), it was routed again and streamed to GDS, and its full
-sign-off run in both modes ended SIGNOFF PASS (r12). The top was routed
-on views of the earlier slice of r08 and streamed to GDS (r09), and its
-first full sign-off run (r10) ended SIGNOFF FAIL: 22 checks passed; the
-configuration gaps that it found (structure, crossings, equiv, rtl, and the
-supply sources of the IR check) are closed and passed again with `--only`
-on the same layout; hold misses by 7.4 ps on scan hops, two scan-enable
-slews are 26 ps over their limit, and the check of levels stays open on
-the slice. The flat clock skew is 122.9 ps against 100 ps (see "Open
-items").
+sign-off run in both modes ended SIGNOFF PASS (r12). The top was built
+again on that slice, routed with no violation and streamed to GDS (r13).
+Its full sign-off run in both modes ended SIGNOFF OPEN: 28 checks passed,
+and the one open check, slack, is on its pending row: hold at FF misses
+by 1.5 ps at one scan input of the top. Flat timing across both levels
+misses hold at FF by up to 4.6 ps and the clock skew limit (157.4 ps
+against 100 ps), because the two halves of the top's H-tree were routed
+on different layers (see "Open items").
 
 ## Targets and results
 
@@ -37,24 +36,25 @@ FF for hold.
 | Mutants caught, all / control | 85% / 70% | top 28 of 30 / 20 of 20, slice 29 of 30 / 19 of 20 | r03, r08 |
 | Line and branch coverage | 90% each | slice 100% / 100%, top 98.8% / 98.6% | r08, CI |
 | Slice cells, synthesized and routed | about 21,000 | 14,837 and 18,919 | r12 |
-| Top cells of its own, placed with scan | about 11,000 | 15,916 (19,984 after the clock tree) | r09 |
-| Block cells, routed top and eight routed slices | about 179,000 | 165,522 | r10 |
+| Top cells of its own, placed with scan | about 11,000 | 15,910 (22,447 routed) | r13 |
+| Block cells, routed top and eight routed slices | about 179,000 | 173,799 | r13 |
 | Slice setup slack, routed, func | 0 ps | +30.7 ps (SS) | r12 |
 | Slice hold slack, routed | 0 ps | +5.1 ps (FF) | r12 |
 | Slice router and deck violations | 0 | 0 and 0 (deck on 36 of 130 windows) | r12 |
 | Slice static IR drop | 1.0% | 0.51% | r12 |
 | Slice worst slew (sign-off) | 320 ps | 290.5 ps (SS) | r12 |
 | Slice clock latency and skew (sign-off) | -- | 236.8 ps mean, 30.7 ps | r12 |
-| Top clock tree: slice pins, top registers | 280 ps, balanced to slice registers | 240.3 to 240.5 ps; 411.7 to 454.0 ps against 408.5 to 464.7 ps inside the slices (nominal, SS) | r09 |
-| SLVT share | at most 28% | slice 10.5% (r12); routed top 5.6%, block 10.3% (r10, on the r08 slice) | r10, r12 |
-| Scan shift | every chain | slice 4 of 4 chains (routed, r12), top 17 of 17 chains (routed top over the r08 slice, r10) | r10, r12 |
-| Four-state reset simulation | no control output unknown | PASS on the routed top over the routed slice | r10 |
-| Top routing | 0 violations | 0 after 12 passes | r09 |
-| Top timing, extracted, slices by Liberty | 0 ps | func setup +49.9 ps (SS), hold -7.4 ps (SS, 7 endpoints) and -3.9 ps (FF, 3); shift hold +9.5 ps (FF) | r09 |
-| Insertion delay, skew, flat | 590 ps, 100 ps | 466.6 ps, 122.9 ps (skew missed) | r09 |
-| Flat timing, both levels | 0 ps | func setup +52.5 ps (SS), hold -7.4 ps (SS, 7 top endpoints on scan hops), -3.9 ps (FF); shift setup +793.2 ps, hold +30.9 ps (SS) and +9.5 ps (FF) | r09 |
-| Static IR drop, top, at the bump feed points | 2.0% | VDD 1.50%, VSS 1.56% (`--only ir`, five points a strap under each bump) | r10 |
-| Sign-off | SIGNOFF PASS | slice PASS, 27 passed; top FAIL, 22 passed (four configuration gaps since closed; hold, slew; levels open) | r12, r10 |
+| Top clock tree: slice pins, top registers | 280 ps, balanced to slice registers | estimate: 193.1 to 193.4 ps; 391.1 to 427.5 ps against 390.2 to 433.1 ps inside the slices (nominal, SS); extracted, the slice pins reach 198.4 to 256.7 ps (late, SS) | r13 |
+| SLVT share | at most 28% | slice 10.5%, routed top 5.1%, block 9.8% | r12, r13 |
+| Scan shift | every chain | slice 4 of 4 chains (routed), top 17 of 17 chains (routed top over the routed slice) | r12, r13 |
+| Four-state reset simulation | no control output unknown | PASS on the routed top over the routed slice | r13 |
+| Top routing | 0 violations | 0 after 14 passes | r13 |
+| Top timing, sign-off, slices by Liberty | 0 ps | func setup +7.0 ps (SS), hold +18.1 ps (SS) and -1.5 ps (FF, 2 endpoints at a scan input); shift hold -1.5 ps (FF) | r13 |
+| Top worst slew (sign-off) | 320 ps | 308.2 ps (SS) | r13 |
+| Insertion delay, skew, flat | 590 ps, 100 ps | 517.6 ps, 157.4 ps (skew missed) | r13 |
+| Flat timing, both levels | 0 ps | func setup +10.0 ps (SS), hold +18.1 ps (SS), -4.6 ps (FF, 4 endpoints into slices 1 and 5); shift setup +788.8 ps, hold +37.3 ps (SS), -4.6 ps (FF) | r13 |
+| Static IR drop, top, at the bump feed points | 2.0% | VDD 1.51%, VSS 1.56% (five points a strap under each bump) | r13 |
+| Sign-off | SIGNOFF PASS | slice PASS, 27 passed; top OPEN, 28 passed (slack open on its pending hold row) | r12, r13 |
 
 The block is smaller than the planned 179,000 cells: even at the largest
 accepted tracker depth of 48 the slice synthesizes to 14,837 cells. No
@@ -62,24 +62,18 @@ logic was added to reach a size.
 
 ## Open items
 
-- The top's layout (r09) and sign-off run (r10) stand on the slice of
-  r08. The slice has since been balanced and routed again (r11, r12), so
-  the top's figures in this page are not yet those of a top built on the
-  signed-off slice.
-- The top misses hold by up to 7.4 ps at 7 endpoints (SS), 5 (TT) and 3
-  (FF), in both modes, on scan hops into SI pins, in its sign-off run
-  (r10) and flat; and two scan-enable pins of north-strip pin registers
-  reach 346 ps against 320 ps. The top is to be built again on the new
-  slice, with 20 ps of hold kept at its tree stage and slews held 20%
-  under their limit at global route.
-- The flat clock skew is 122.9 ps against 100 ps (r09). Inside each slice
-  copy alone it was already about 104 ps; the slice's tree is now balanced
-  (r11), and the top's tree is estimated with wire values that matched
-  r09's extraction better. The top has not been built on them yet.
-- The top's sign-off configuration was completed after r10 (reserved and
-  sub-region message bits, the ring crossing, the slices' scan inputs, the
-  bump feed points); those checks passed with `--only` on the r10 layout,
-  not yet inside a full run.
+- The top misses hold at FF by 1.5 ps from the input `scan_in[1]` into
+  `g_slice[0]`'s `scan_in[2]` (2 endpoints, in both modes, r13). A Vt swap
+  of the ECO stage, which needs no new routing, is the intended repair; it
+  has not been run.
+- The flat clock skew is 157.4 ps against 100 ps (r13). Each slice copy
+  alone spans 91 to 97 ps, but the slices of the west half of the top's
+  H-tree are clocked 44 to 56 ps after those of the east half: the router
+  put the spine's west branch on M4 and its east branch on M6, while the
+  tree stage estimated every clock net on M7's values and saw the halves
+  equal. The same lateness of slices 1 and 5 gives the flat hold misses at
+  FF (up to 4.6 ps, 4 endpoints, both modes). The H-tree's nets need their
+  layers fixed before routing; not yet done.
 - The ECO stage routes the whole level again from its guides, however
   small the change, and on the slice that left M1 and M2 spacing markers
   that did not clear (r11). It is written and run, but not in either
@@ -99,9 +93,9 @@ logic was added to reach a size.
 - Four mutant survivors are argued unreachable in `doc/verification.rst`
   section 8. The bench is not readable by Icarus, so the four-state reset
   check runs on netlists.
-- The top's clock tree stage inserted 3,033 hold buffers, 2,330 of them on
-  short scan hops (r09). Whether they crowd the rows where the router's
-  violations were was not examined.
+- The top's clock tree stage inserted 5,124 hold buffers with 20 ps of
+  hold kept (r13; 3,033 with 10 ps in r09). Which paths they are on, and
+  whether fewer would serve, was not examined.
 
 ## RTL freeze
 
