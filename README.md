@@ -131,7 +131,12 @@ rebuilds every result from committed files; stages are keyed on the content
 of their inputs, so an unchanged stage is not run again. `make bench` runs
 the twelve bench runs alone, and `make model` runs the protocol models.
 `make signoff` builds both levels to GDS and runs the full sign-off of the
-slice and then of the top, each in both modes. The project's own checks are
+slice and then of the top, each in both modes. Stages run at `THREADS`
+(8) threads and the top's routing at `TOP_ROUTE_THREADS` (14); a stage
+repeats its result exactly only at the same count, and the count is part
+of its key. On 15 cores the slice took about 2 hours to GDS (r12), the
+top about 2 hours more (r13), and the two sign-off runs about 20 and 60
+minutes. The project's own checks are
 `make scan_shift`, `reset_x`, `slvt_share`, `clock_report`, `clock_flat`,
 `flat_timing` and `own_faults` (their planted faults).
 
