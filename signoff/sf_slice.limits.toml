@@ -24,3 +24,10 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 1.2, fakeram7_256x32 = 0.7 }
+
+# Outline at RTL freeze: the 1.3:1 rectangle at 53% starting utilization
+# (core 120.26 x 92.88 um, die 122.42 x 97.20 um = 11,899 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 11700
+max = 12000

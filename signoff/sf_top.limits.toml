@@ -82,3 +82,9 @@ min = 0.99
 [[goal]]
 figure = "bench_remote_requests_per_cycle"
 min = 0.99
+
+# Outline at RTL freeze: two rows of four slices about the spine, 12 um
+# channels (die 537.84 x 254.34 um = 136,794 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 138000
