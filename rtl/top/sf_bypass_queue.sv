@@ -94,8 +94,21 @@ module sf_bypass_queue #(
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // The checks wait until rst_n has been low at least once. From a random
+  // start, the reset synchronizer above the queue can read high before any
+  // reset has reached it, so a guard on rst_n alone, or disable iff, still
+  // judges random state. The flag feeds only the checks and is removed
+  // in synthesis.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(in_valid && count == FULL_COUNT));
       assert (!(out_take && !out_valid));
     end
