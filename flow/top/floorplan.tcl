@@ -130,6 +130,9 @@ repair_tie_fanout -separation 1.0 */$tie_high_cell/H
 # Every DFFHQN of the top becomes the SDFH of the same drive, with SE on
 # scan_en and SI held low until the chains are stitched. Synchronizer stages
 # stay plain flops. One tie cell serves 16 flops in name order.
+source flow/top/synchronizers.tcl
+set synchronizers [synchronizer_flops $block]
+
 set scan_enable     [$block findNet scan_en]
 set scan_tie_master [[ord::get_db] findMaster $tie_low_cell]
 set tie_fanout      16
@@ -141,7 +144,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
-    if {[string match *u_sync* $name] || [string match *u_reset_sync* $name]} {
+    if {[dict exists $synchronizers $name]} {
         incr kept
         continue
     }

@@ -78,6 +78,8 @@ proc clock_port {net} {
 
 # Synchronizer stages were left plain flops by the floorplan stage. Any
 # other plain flop would be a flop without scan, and stops the stage.
+source flow/top/synchronizers.tcl
+set synchronizers [synchronizer_flops $block]
 set core_flops {}
 set ring_flops {}
 set excluded   {}
@@ -90,10 +92,8 @@ foreach inst [$block getInsts] {
     set name  [$inst getName]
     set clock [clock_port [[$inst findITerm CLK] getNet]]
     if {![string match SDFH* [$master getName]]} {
-        if {[string match *u_reset_sync* $name]} {
-            lappend excluded [list $name $clock "reset synchronizer stage, bypassed in test mode"]
-        } elseif {[string match *u_sync* $name]} {
-            lappend excluded [list $name $clock "synchronizer stage, samples the other clock domain"]
+        if {[dict exists $synchronizers $name]} {
+            lappend excluded [list $name $clock [dict get $synchronizers $name]]
         } else {
             error "scan: $name ([$master getName]) is neither a scan flop nor a synchronizer stage"
         }

@@ -42,11 +42,12 @@ TOP_VIEWS := SLICE_LEF=$(ABSTRACT)/sf_slice.lef \
              SLICE_LIB_SS=$(ABSTRACT)/sf_slice_slow.lib SLICE_LIB_FF=$(ABSTRACT)/sf_slice_fast.lib
 
 TOP_FLOORPLAN_KEY := $(call key,$(TOP_SYNTH_KEY) $(TOP_ABSTRACT_KEY) $(THREADS) $(OPENROAD_VERSION), \
-                       flow/top/floorplan.tcl $(COMMON_TCL) $(PLATFORM_DIR)/openRoad/make_tracks.tcl)
+                       flow/top/floorplan.tcl flow/top/synchronizers.tcl $(COMMON_TCL) \
+                       $(PLATFORM_DIR)/openRoad/make_tracks.tcl)
 TOP_PDN_KEY       := $(call key,$(TOP_FLOORPLAN_KEY), \
                        flow/top/pdn.tcl $(COMMON_TCL) signoff/sf_top.bumps.toml)
 TOP_PLACE_KEY     := $(call key,$(TOP_PDN_KEY) $(TOP_SDC), \
-                       flow/top/place.tcl flow/top/scan_stitch.tcl $(TIMING_TCL) $(TOP_SDC) $(SIGNOFF_SDC) \
+                       flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/synchronizers.tcl $(TIMING_TCL) $(TOP_SDC) $(SIGNOFF_SDC) \
                        $(PLATFORM_DIR)/setRC.tcl)
 TOP_PICTURE_KEY   := $(call key,$(TOP_PLACE_KEY), \
                        flow/common/picture.tcl)
