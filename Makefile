@@ -83,14 +83,15 @@ SLICE_ROUTE_KEY     := $(call key,$(SLICE_CTS_KEY) $(SLICE_LAYERS), \
                          flow/common/route.tcl flow/common/route_check.tcl flow/common/summary.tcl $(TIMING_TCL) \
                          $(SLICE_SDC) $(SIGNOFF_SDC))
 SLICE_ECO_KEY       := $(call key,$(SLICE_ROUTE_KEY), \
-                         flow/common/eco.tcl flow/common/extract.tcl flow/common/route_check.tcl flow/common/summary.tcl $(TIMING_TCL) \
+                         flow/common/eco.tcl flow/common/extract.tcl flow/common/net_names.tcl flow/common/route_check.tcl \
+                         flow/common/summary.tcl $(TIMING_TCL) \
                          $(SLICE_SDC) $(SIGNOFF_SDC) $(PLATFORM_DIR)/rcx_patterns.rules)
-# The final database comes from the routing stage, or with
-# SLICE_ROUTED=eco from the ECO stage (see flow/top/backend.mk).
-SLICE_ROUTED        ?= route
+# The final database comes from the ECO stage, or with SLICE_ROUTED=route
+# straight from the routing stage.
+SLICE_ROUTED        ?= eco
 SLICE_ROUTED_KEY    := $(if $(filter eco,$(SLICE_ROUTED)),$(SLICE_ECO_KEY),$(SLICE_ROUTE_KEY))
 SLICE_FINAL_KEY     := $(call key,$(SLICE_ROUTED_KEY) $(SLICE_ROUTED), \
-                         flow/slice/final.tcl flow/slice/report.tcl flow/common/summary.tcl $(TIMING_TCL) \
+                         flow/slice/final.tcl flow/common/net_names.tcl flow/slice/report.tcl flow/common/summary.tcl $(TIMING_TCL) \
                          $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SIGNOFF_SDC) $(PLATFORM_DIR)/rcx_patterns.rules)
 SLICE_GDS_KEY       := $(call key,$(SLICE_FINAL_KEY), \
                          $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py \
@@ -137,11 +138,8 @@ $(SLICE)/route.$(SLICE_ROUTE_KEY).done: $(SLICE)/cts.$(SLICE_CTS_KEY).done
 	@cat $(SLICE)/route_summary.rpt
 
 # Slews and hold are repaired on extracted parasitics of the routed
-# database, and what changed is routed again. The extraction has a session
-# of its own. The router routes the whole slice again from its guides, and
-# there left M1 and M2 spacing markers that did not clear (r11), so the
-# stage is not in the slice's chain: 'make SLICE_ROUTED=eco slice_final'
-# takes it in.
+# database, by threshold-voltage swaps first, and only nets that changed
+# are routed again. The extraction has a session of its own.
 $(SLICE)/eco.$(SLICE_ECO_KEY).done: $(SLICE)/route.$(SLICE_ROUTE_KEY).done
 	$(call run_stage,sf_slice ECO,$(SLICE)/logs/5_eco.log,$(SLICE)/eco, \
 	  { DB=$(SLICE)/5_route.odb SPEF=$(SLICE)/5_route.spef openroad -no_init -exit flow/common/extract.tcl && \
@@ -232,7 +230,7 @@ redo_%:
 # 'make bench' builds the top testbench once and runs all twelve runs.
 # 'make model' runs the protocol models, which take minutes and stay out of
 # CI.
-.PHONY: bench model check_floorplan ci
+.PHONY: bench model check_floorplan check_floorplan_top ci
 bench:
 	scripts/run_bench.sh $(BUILD)/bench_rtl
 
@@ -243,6 +241,11 @@ check_floorplan: slice_place
 	LEVEL=sf_slice FLOORPLAN_ODB=$(SLICE)/2_floorplan.odb PLACE_ODB=$(SLICE)/4_place.odb \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
+# The top is judged on its scan rules, synchronizers out of the chains
+check_floorplan_top: top_place
+	LEVEL=sf_top FLOORPLAN_ODB=$(TOP)/2_floorplan.odb PLACE_ODB=$(TOP)/4_place.odb \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
 ci:
 	scripts/ci.sh
 
@@ -251,10 +254,13 @@ ci:
 # -----------------------------------------------------------------------------
 # Every level is built first, the slice is judged before the top, whose
 # check of levels reads the slice's run, and each run covers both modes.
+# The own checks follow even when a run is open or failed, each with its
+# log under $(BUILD)/signoff/own, and the summary fails the target unless
+# both runs say SIGNOFF PASS and every own check passes. The recipe names
+# no $(MAKE), which 'make -n' would run, so a dry run starts no sign-off.
 .PHONY: signoff
 signoff: slice top_gds top_routed_picture
-	signoff run signoff/sf_slice.toml --out $(BUILD)/signoff/sf_slice -j $(THREADS)
-	signoff run signoff/sf_top.toml --out $(BUILD)/signoff/sf_top -j $(THREADS)
+	BUILD=$(BUILD) scripts/signoff_summary.sh run
 
 # -----------------------------------------------------------------------------
 # Own checks
@@ -328,6 +334,7 @@ own_faults: slice_final
 	tests/slvt_share_fault.sh $(SLICE)/6_final.odb
 	tests/clock_report_fault.sh $(SLICE)/4_cts.odb
 	tests/flat_timing_fault.sh $(TOP_FINAL_V) $(TOP_FINAL_SPEF)
+	tests/sync_chain_fault.sh $(TOP)
 
 # -----------------------------------------------------------------------------
 # Everything
@@ -337,3 +344,4 @@ all: slice top
 
 clean:
 	rm -rf $(SLICE) $(TOP)
+include flow/handoff.mk

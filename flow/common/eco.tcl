@@ -4,8 +4,7 @@
 # It repairs on the parasitics of 5_route.spef, which flow/common/extract.tcl
 # writes in a session of its own, routes what changed and writes
 # 5_eco.odb. SIGNAL_LAYERS and CLOCK_LAYERS give the level's routing
-# layers, SLICE_LIB_SS and SLICE_LIB_FF the slice's views at the top, and
-# ECO_HOOK a script of the level's own changes.
+# layers, and SLICE_LIB_SS and SLICE_LIB_FF the slice's views at the top.
 
 source flow/common/libraries.tcl
 set_thread_count $::env(THREADS)
@@ -25,6 +24,8 @@ if {[info exists ::env(SLICE_LIB_SS)]} {
     read_liberty -corner fast $::env(SLICE_LIB_FF)
 }
 read_db $out_dir/5_route.odb
+source flow/common/net_names.tcl
+rename_instance_nets [ord::get_db_block]
 set spef $out_dir/5_route.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
@@ -88,15 +89,6 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
-# Level's own changes
-# -----------------------------------------------------------------------------
-# ECO_HOOK names a script of the level's own, run here on the extracted
-# parasitics, ahead of the repair and inside the net snapshot.
-if {[info exists ::env(ECO_HOOK)]} {
-    source $::env(ECO_HOOK)
-}
-
-# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 # The router routes the whole design again from its guides, however small
@@ -104,9 +96,7 @@ if {[info exists ::env(ECO_HOOK)]} {
 # not clear (927 after its first pass and 890 after its second, r11). A
 # slew is therefore mended first by swapping the net's driver to its SLVT
 # flavour, which moves no wire; only what that leaves is buffered. Slews
-# are held 10% under the limit, and hold keeps 5 ps, since flat timing
-# across the slice boundary read hold inside a block up to 6 ps worse than
-# the block alone.
+# are held 10% under the limit.
 proc slew_violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
@@ -138,11 +128,87 @@ foreach pin [slew_violators] {
 set slews_left [llength [slew_violators]]
 puts "eco: $swapped drivers swapped to SLVT, $slews_left pins over the slew limit"
 
+# A cell on a short path is swapped to its next slower flavour while the
+# setup slack through it keeps 20 ps, which moves no wire either. Hold is
+# taken to 12 ps this way: the sign-off run read the top's worst hold path
+# 5.3 ps shorter than this timer did (r13). Buffers follow only where a
+# path is still short by more than 6 ps.
+proc slower_master {master} {
+    if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} [$master getName] -> base flavour]} {
+        return NULL
+    }
+    set slower [[ord::get_db] findMaster ${base}[expr {$flavour eq "SL" ? "L" : "R"}]]
+    if {$slower eq "NULL" || [$slower getWidth] != [$master getWidth]} {
+        return NULL
+    }
+    return $slower
+}
+
+proc hold_swaps {hold_margin setup_margin} {
+    set swaps 0
+    set tried {}
+    for {set pass 0} {$pass < 8} {incr pass} {
+        # Paths are read out before any swap, which rebuilds the timing graph
+        set paths {}
+        foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                         -slack_max $hold_margin -sort_by_slack] {
+            set outputs {}
+            foreach pin [[$end path] pins] {
+                if {[$pin is_top_level_port] || [regexp {/(CLK|clk)$} [get_full_name $pin]]} {
+                    break
+                }
+                if {[get_property $pin direction] eq "output"} {
+                    lappend outputs [get_full_name $pin]
+                }
+            }
+            lappend paths [list [get_full_name [$end pin]] $outputs]
+        }
+        set swapped 0
+        foreach entry $paths {
+            lassign $entry endpoint_name outputs
+            set endpoint [get_pins $endpoint_name]
+            foreach pin_name $outputs {
+                if {[get_property $endpoint slack_min] >= $hold_margin} {
+                    break
+                }
+                set pin [get_pins $pin_name]
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                if {[$inst getName] in $tried} {
+                    continue
+                }
+                lappend tried [$inst getName]
+                set master [$inst getMaster]
+                set slower [slower_master $master]
+                if {$slower eq "NULL"} {
+                    continue
+                }
+                set hold_before [get_property $endpoint slack_min]
+                $inst swapMaster $slower
+                if {[get_property $pin slack_max] < $setup_margin ||
+                    [get_property $endpoint slack_min] <= $hold_before} {
+                    $inst swapMaster $master
+                } else {
+                    incr swapped
+                }
+            }
+        }
+        incr swaps $swapped
+        if {!$swapped} {
+            break
+        }
+    }
+    return $swaps
+}
+
+set hold_swapped [hold_swaps 12 20]
+puts "eco: $hold_swapped cells swapped to a slower flavour for hold"
+report_worst_slack -min
+
 global_route -start_incremental
 if {$slews_left} {
     repair_design -slew_margin 10
 }
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 6 -max_buffer_percent 10
 
 # Only new cells move in legalization, so that routed neighbours keep their
 # pins under their wires.

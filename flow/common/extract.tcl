@@ -10,6 +10,8 @@ set_thread_count $::env(THREADS)
 source flow/common/corners.tcl
 
 read_db $::env(DB)
+source flow/common/net_names.tcl
+rename_instance_nets [ord::get_db_block]
 source $platform_dir/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -27,15 +27,9 @@ check_placement -verbose
 # -----------------------------------------------------------------------------
 # Net names
 # -----------------------------------------------------------------------------
-# A net that shares its name with an instance (the SRAM clock branch) reads
-# back from SPEF as pins of that instance, and loses its parasitics. Such a
-# net takes a suffix.
+source flow/common/net_names.tcl
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename [$net getName]_net
-    }
-}
+puts "final: [rename_instance_nets $block] nets renamed"
 
 # -----------------------------------------------------------------------------
 # Final database, DEF and netlist

@@ -13,11 +13,13 @@ TOP_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
             $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(ABSTRACT)/sf_slice.lef
 
-# Signals on M2 to M7, the clock on M4 to M7
-TOP_LAYERS := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
+# Signals on M2 to M7. The clock tree's inner nets take M6 and M7 alone, so
+# that matching branches of the H-tree get the same layers, while leaf nets
+# route like signals.
+TOP_LAYERS := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7
 
 TOP_CTS_KEY   := $(call key,$(TOP_PLACE_KEY), \
-                   flow/top/cts.tcl flow/common/clock_tree.tcl flow/common/summary.tcl $(TIMING_TCL) \
+                   flow/top/cts.tcl flow/top/scan_reorder.tcl flow/common/clock_tree.tcl flow/common/summary.tcl $(TIMING_TCL) \
                    $(TOP_SDC) $(SIGNOFF_SDC))
 # Detailed routing is most of the top's build and runs with nothing else
 # beside it, so it takes more threads than the other stages. The count is
@@ -27,15 +29,15 @@ TOP_ROUTE_KEY := $(call key,$(TOP_CTS_KEY) $(TOP_LAYERS) $(TOP_ROUTE_THREADS), \
                    flow/common/route.tcl flow/common/route_check.tcl flow/common/summary.tcl $(TIMING_TCL) \
                    $(TOP_SDC) $(SIGNOFF_SDC))
 TOP_ECO_KEY   := $(call key,$(TOP_ROUTE_KEY), \
-                   flow/common/eco.tcl flow/common/extract.tcl flow/top/clock_eco.tcl flow/common/clock_tree.tcl \
+                   flow/common/eco.tcl flow/common/extract.tcl flow/common/net_names.tcl \
                    flow/common/route_check.tcl flow/common/summary.tcl $(TIMING_TCL) \
                    $(TOP_SDC) $(SIGNOFF_SDC) $(PLATFORM_DIR)/rcx_patterns.rules)
-# The final database comes from the routing stage, or with TOP_ROUTED=eco
-# from the ECO stage.
-TOP_ROUTED     ?= route
+# The final database comes from the ECO stage, or with TOP_ROUTED=route
+# straight from the routing stage.
+TOP_ROUTED     ?= eco
 TOP_ROUTED_KEY := $(if $(filter eco,$(TOP_ROUTED)),$(TOP_ECO_KEY),$(TOP_ROUTE_KEY))
 TOP_FINAL_KEY := $(call key,$(TOP_ROUTED_KEY) $(TOP_ROUTED), \
-                   flow/top/final.tcl flow/common/extract.tcl flow/top/report.tcl \
+                   flow/top/final.tcl flow/common/extract.tcl flow/common/net_names.tcl flow/top/report.tcl \
                    flow/common/summary.tcl $(TIMING_TCL) $(TOP_SDC) $(TOP_SHIFT_SDC) \
                    $(SIGNOFF_SDC) $(PLATFORM_DIR)/rcx_patterns.rules)
 TOP_GDS_KEY   := $(call key,$(TOP_FINAL_KEY) $(SLICE_GDS_KEY), \
@@ -58,16 +60,13 @@ $(TOP)/route.$(TOP_ROUTE_KEY).done: $(TOP)/cts.$(TOP_CTS_KEY).done
 	  openroad -no_init -exit flow/common/route.tcl)
 	@cat $(TOP)/route_summary.rpt
 
-# The register tree is balanced again, and slews and hold are repaired, on
-# extracted parasitics of the routed database, and what changed is routed
-# again. The extraction has a session of its own. The router routes the
-# whole design again from its guides (the slice's ECO, r11), which at the
-# top took as long as its routing stage, so the stage is not in the top's
-# chain: 'make TOP_ROUTED=eco top_final' takes it in.
+# Slews and hold are repaired on extracted parasitics of the routed
+# database as in the slice's ECO stage. Detailed routing runs at the
+# routing stage's thread count, since it routes again when a net changed.
 $(TOP)/eco.$(TOP_ECO_KEY).done: $(TOP)/route.$(TOP_ROUTE_KEY).done
 	$(call run_stage,sf_top ECO,$(TOP)/logs/5_eco.log,$(TOP)/eco, \
 	  { DB=$(TOP)/5_route.odb SPEF=$(TOP)/5_route.spef openroad -no_init -exit flow/common/extract.tcl && \
-	    OUT_DIR=$(TOP) SDC=$(TOP_SDC) $(TOP_VIEWS) $(TOP_LAYERS) ECO_HOOK=flow/top/clock_eco.tcl \
+	    THREADS=$(TOP_ROUTE_THREADS) OUT_DIR=$(TOP) SDC=$(TOP_SDC) $(TOP_VIEWS) $(TOP_LAYERS) \
 	      openroad -no_init -exit flow/common/eco.tcl; })
 	@cat $(TOP)/eco_before.rpt
 

@@ -17,19 +17,18 @@ read_liberty -corner fast $::env(SLICE_LIB_FF)
 read_db $out_dir/4_place.odb
 read_sdc $::env(SDC)
 source flow/common/rc.tcl
-# The tree is balanced on placement estimates. On r09 extraction read the
-# top registers 13 to 42 ps earlier than the estimate with M5's values
-# (mean 24, spread widened from 42 to 54 ps), 3 to 23 ps with M6's and
-# 3 ps later to 19 ps earlier with M7's (standard deviations 8.9, 4.7 and
-# 3.7 ps; r09's tree, nominal SS). The trunks and taps run on M6 and M7,
-# so the top's clock nets take M7's values.
-set_wire_rc -clock -layer M7
+# The tree is balanced on placement estimates. The router takes the tree's
+# inner nets (trunk, H-tree and register tree above the leaves) on M6 and
+# M7 alone, and they are estimated on those layers. With M4 to M7 open,
+# the spine's west branch went on M4 and its east branch on M6, and the
+# west slices' pins came 44 to 56 ps after the east ones (r13).
+set_wire_rc -clock -layers {M6 M7}
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 set_dont_use [get_lib_cells $dont_use_cells]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 set block [ord::get_db_block]
@@ -381,15 +380,21 @@ foreach kind {min max} {
 }
 set slice_middle [expr {($slice_min + $slice_max) / 2}]
 
+# Extraction widened the registers' early tail more than their late one:
+# in the flat dump of r13 they ran from 360.2 to 449.9 ps against the east
+# slices' 367.8 to 460.7 ps (SS, 5% OCV). Their midrange is therefore set
+# 6 ps after the slices' middle.
+set register_shift 6.0
+
 set slice_pins [lmap slice $slices {[lindex $slice 0] findITerm clk}]
 set register_pins [registers_below $branch_net]
 # The registers' spread has a long early tail, so their midrange rather
 # than their mean is set to the middle of the slices' range.
 proc branch_offset {} {
-    global slice_pins register_pins slice_middle
+    global slice_pins register_pins slice_middle register_shift
     set arrivals [lmap iterm $register_pins {get_property [sta_pin $iterm] arrival_max_rise}]
     set midrange [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
-    return [expr {$midrange - [mean_arrival $slice_pins] - $slice_middle}]
+    return [expr {$midrange - [mean_arrival $slice_pins] - $slice_middle - $register_shift}]
 }
 
 # Whole delay buffers come first, ahead of both halves of the H-tree while
@@ -465,6 +470,11 @@ close $channel
 puts [exec cat $out_dir/cts_tree.rpt]
 
 # -----------------------------------------------------------------------------
+# Scan chains by leaf
+# -----------------------------------------------------------------------------
+source flow/top/scan_reorder.tcl
+
+# -----------------------------------------------------------------------------
 # Constraints with the built tree
 # -----------------------------------------------------------------------------
 # Port delays now count from the mean arrival at the registers, so the SDC
@@ -490,13 +500,12 @@ puts [exec cat $out_dir/cts_summary_before_repair.rpt]
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
-# Hold keeps 20 ps for the difference between these estimates and
-# extracted parasitics, and for flat timing across the slice boundary: with
-# 10 ps here and at global route, extraction read scan hops 17 ps shorter
-# than global route did, and hold missed by 7.4 ps (r09, r10). The routed
-# top has no ECO stage in its chain (see flow/top/backend.mk).
+# Hold keeps the 15 ps that global route keeps. With 20 ps here, nearly
+# every scan hop took a hold buffer (r13), though a hop within one leaf
+# holds by 15 to 17 ps at FF on ideal clocks (r13's placement), and the
+# ECO stage repairs what extraction reads short.
 repair_timing -setup -setup_margin 20 -repair_tns 100
-repair_timing -hold -hold_margin 20 -max_buffer_percent 30
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

@@ -30,18 +30,9 @@ check_placement -verbose
 # -----------------------------------------------------------------------------
 # Net names
 # -----------------------------------------------------------------------------
-# A net that shares its name with an instance (the clock trunk and delay
-# buffers) reads back from SPEF as pins of that instance, and loses its
-# parasitics. Such a net takes a suffix.
+source flow/common/net_names.tcl
 set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename [$net getName]_net
-        incr renamed
-    }
-}
-puts "final: $renamed nets renamed"
+puts "final: [rename_instance_nets $block] nets renamed"
 
 # -----------------------------------------------------------------------------
 # Final database, DEF and netlist
