@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+# =============================================================================
+# manifest.py : provenance and checksums of the hand-off views
+# =============================================================================
+
+import argparse
+import hashlib
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+LEVELS = ("sf_slice", "sf_top")
+CORNERS = ("SS", "TT", "FF")
+
+# Extraction has one rule set and one process corner, read at every corner
+EXTRACTION = {
+    "rules": "$FLOW_HOME/platforms/asap7/rcx_patterns.rules",
+    "process_corner": "X",
+    "used_at": list(CORNERS),
+}
+
+LIBERTY_CORNERS = {
+    "SS": "0.63 V, 100 C",
+    "TT": "0.70 V, 25 C",
+    "FF": "0.77 V, 0 C",
+}
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def git(*arguments):
+    result = subprocess.run(["git", *arguments], capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"manifest: git {' '.join(arguments)} failed: {result.stderr.strip()}")
+    return result.stdout
+
+
+def pairs(values, option):
+    found = {}
+    for value in values:
+        level, _, path = value.partition("=")
+        if level not in LEVELS or not path:
+            sys.exit(f"manifest: {option} {value} is not LEVEL=PATH with a level of {LEVELS}")
+        found[level] = Path(path)
+    missing = set(LEVELS) - set(found)
+    if missing:
+        sys.exit(f"manifest: no {option} for {', '.join(sorted(missing))}")
+    return found
+
+
+def describe(relative):
+    """Kind, level, corner and estimate note of a view, from its place and name."""
+    folder, name = relative.parts[0], relative.name
+    stem = name.split(".")[0]
+    level = next((level for level in LEVELS if stem.startswith(level)), None)
+    entry = {"kind": folder, "level": level}
+    if folder == "lib":
+        corner = stem.rsplit("_", 1)[1]
+        entry["corner"] = corner
+        entry["conditions"] = LIBERTY_CORNERS[corner]
+        entry["mode"] = "func"
+        if corner != "TT":
+            entry["estimate"] = "fakeram SRAM views exist at TT only and are used here with a 10% derate"
+    elif folder == "spef":
+        entry["corners"] = list(CORNERS)
+    elif folder == "sdc":
+        entry["mode"] = stem.rsplit("_", 1)[1]
+    elif folder == "netlist" and stem == "sf_block_pg":
+        entry["level"] = "sf_top"
+        entry["contents"] = "sf_slice and sf_top with supply pins"
+    elif folder == "gds":
+        entry["empty_cells"] = "fakeram_256x64, fakeram7_256x32 (no layout in the kit)"
+    return entry
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write manifest.json of a hand-off folder.")
+    parser.add_argument("folder", type=Path)
+    parser.add_argument("--database", action="append", default=[], help="LEVEL=PATH of 6_final.odb")
+    parser.add_argument("--signoff", action="append", default=[], help="LEVEL=DIR of a signoff run")
+    parser.add_argument("--slice-models", type=Path, required=True,
+                        help="folder of the slice models that the top's models were timed with")
+    arguments = parser.parse_args()
+
+    folder = arguments.folder
+    databases = pairs(arguments.database, "--database")
+    signoff_dirs = pairs(arguments.signoff, "--signoff")
+
+    # Commit
+    commit = git("rev-parse", "HEAD").strip()
+    changed = [line[3:] for line in git("status", "--porcelain").splitlines() if line.strip()]
+
+    # Databases
+    sources = {}
+    for level in LEVELS:
+        path = databases[level]
+        if not path.is_file():
+            sys.exit(f"manifest: no database {path}")
+        sources[level] = {"database": str(path), "sha256": sha256(path)}
+    models = {}
+    for corner in ("slow", "typical", "fast"):
+        path = arguments.slice_models / f"sf_slice_{corner}.lib"
+        if not path.is_file():
+            sys.exit(f"manifest: no slice model {path}")
+        models[path.name] = {"path": str(path), "sha256": sha256(path)}
+    sources["sf_top"]["slice_models"] = models
+
+    # Sign-off verdicts
+    signoff = {}
+    for level in LEVELS:
+        report_path = signoff_dirs[level] / "report.json"
+        try:
+            report = json.loads(report_path.read_text())
+            verdict = report["verdict"]
+            judged = {name: digest for name, digest in report["inputs"].items()
+                      if name.endswith(f"{level}/6_final.odb")}
+        except (OSError, ValueError, KeyError) as error:
+            sys.exit(f"manifest: can't read the verdict in {report_path}: {error}")
+        if len(judged) != 1:
+            sys.exit(f"manifest: {report_path} names {len(judged)} databases of {level}, not one")
+        judged_digest = next(iter(judged.values()))
+        signoff[level] = {
+            "verdict": verdict,
+            "report": f"signoff/{level}.report.json",
+            "run": str(signoff_dirs[level]),
+            "judged_database_sha256": judged_digest,
+            "judged_this_database": judged_digest == sources[level]["sha256"],
+        }
+
+    # Views
+    views = {}
+    for path in sorted(folder.rglob("*")):
+        relative = path.relative_to(folder)
+        if path.is_dir() or relative.parts[0] == "logs" or relative.name == "manifest.json":
+            continue
+        entry = describe(relative)
+        entry["bytes"] = path.stat().st_size
+        entry["sha256"] = sha256(path)
+        views[str(relative)] = entry
+    if not views:
+        sys.exit(f"manifest: no views in {folder}")
+
+    manifest = {
+        "design": "sf_top",
+        "commit": commit,
+        "dirty": bool(changed),
+        "changed_files": changed,
+        "sources": sources,
+        "signoff": signoff,
+        "extraction": EXTRACTION,
+        "views": views,
+    }
+    (folder / "manifest.json").write_text(json.dumps(manifest, indent=2) + "\n")
+
+    print(f"manifest: {len(views)} views, commit {commit[:12]}{' (dirty)' if changed else ''}")
+    for level in LEVELS:
+        record = signoff[level]
+        judged = "this database" if record["judged_this_database"] else "ANOTHER database"
+        print(f"manifest: {level} SIGNOFF {record['verdict']}, judged {judged}")
+
+
+if __name__ == "__main__":
+    main()
