@@ -176,3 +176,74 @@ pipeline model.
        in its probe check.
      - pipeline model (counterexample 6.2); ``races`` run (reads in
        consecutive cycles)
+
+2 Implementation findings
+=========================
+
+The runs of the implementation found the cases below. Each row gives the
+failing case, the fix and the run that covers it, in the same form as the
+plan's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - The flat core clock skew over every sink of both levels was 157.4 ps
+       against 100 ps (r13). The router put the top H-tree's west branch on
+       M4 and its east branch on M6, while the tree stage estimated every
+       clock net on M7, so the west slices were clocked 44 to 56 ps after
+       the east ones.
+     - high
+     - The tree's inner nets route on M6 and M7 alone and are estimated on
+       those layers, so matching branches of the H-tree get the same
+       layers. The top registers' midrange is set 6 ps after the slices'
+       middle. Open: in r14 the halves match within about 10 ps, but the
+       top registers came out about 25 ps early against the slices and the
+       skew is 134.1 ps.
+     - r14; ``make clock_flat`` (fails)
+   * - C2
+     - Hold at FF missed by 1.5 ps at the top (``scan_in[1]`` into
+       ``g_slice[0]``, r13) and by up to 4.6 ps in flat timing into the
+       late west slices.
+     - high
+     - The H-tree fix of C1. The top holds by 3.3 ps at FF in sign-off and
+       flat timing by 8.0 ps (r14), without the top's ECO stage.
+     - r14; ``make flat_timing``; the sign-off run's slack check
+   * - C3
+     - The top's tree stage inserted 5,124 hold buffers with 20 ps of hold
+       kept (r13), 4,447 of them on scan hops: the chains were stitched
+       before the tree, so most hops crossed between clock leaves.
+     - medium
+     - The chains' runs of top flops are ordered again by clock leaf after
+       the tree (hops between leaves 2,831 to 757), and the tree stage
+       keeps the 15 ps of global route. 1,283 hold buffers remain, 676 of
+       them on scan hops.
+     - r14 clock tree stage
+   * - C4
+     - The ECO stage was in neither level's chain, routed the whole level
+       again from its guides, and timed the balance buffers' clock nets
+       without parasitics because they share their names with instances.
+     - medium
+     - The stage runs in both chains. Hold is repaired by threshold-voltage
+       swaps first, which move no wire, and buffers only below 6 ps. Such
+       nets are renamed before extraction and in the ECO session. Open at
+       the top: the one buffer that r14's top needed left the router with
+       703 M1 and M2 spacing markers, so the top's final takes the routing
+       stage's database.
+     - r14 slice and top ECO stages
+   * - C5
+     - The four data synchronizers' second stages were scanned, because
+       synthesis names them after the nets they drive and the floorplan
+       stage matched synchronizer stages by name.
+     - medium
+     - Second stages are found as the flops that a wrapper's first stage
+       drives through combinational cells. The floorplan check's rule
+       ``synchronizers_unscanned`` fails when one is in a chain.
+     - r14 placement; ``make check_floorplan_top``;
+       ``tests/sync_chain_fault.sh``

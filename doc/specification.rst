@@ -293,8 +293,8 @@ top routes signals on M2 to M7 and carries its supply straps on M8 and M9.
 ------------------
 
 The sizes below replace the planning estimates. The slice figures are from
-its routed database (run r12), the top figures from its placement with scan
-chains and its routed database (run r13).
+its routed database (runs r12 and r14), the top figures from its placement
+with scan chains and its routed database (run r14).
 
 =================================  ===================  =====================
 Item                               Planned              As built
@@ -305,16 +305,16 @@ slice cells, synthesized           about 21,000         14,837
 slice cells, routed                --                   18,919
 slice utilization, routed          53% at placement     57.3%
 top die                            528 x 244 um         537.84 x 254.34 um
-top cells, placed with scan        about 11,000         15,910
-top cells, routed                  --                   22,447
-block cells                        about 179,000        173,799
+top cells, placed with scan        about 11,000         15,942
+top cells, routed                  --                   18,458
+block cells                        about 179,000        169,810
 =================================  ===================  =====================
 
 The block count is the routed top's cells and eight times the routed
 slice's. The slice is smaller than planned because its logic at the
 accepted tracker depth of 48 needs fewer cells than estimated, and the top
-is larger because of its repair buffers and the 5,124 hold buffers of the
-clock tree stage.
+is larger because of its repair buffers and its 1,350 hold buffers, 709 of
+them on scan hops.
 
 6 Clocking
 ==========
@@ -322,7 +322,9 @@ clock tree stage.
 The core clock enters at the south centre. The top tree runs north through
 the centre channel to the spine centre and then as a balanced trunk east and
 west along the spine, with one tap per slice clock pin. All top registers,
-the pin registers included, hang below the spine-centre tap.
+the pin registers included, hang below the spine-centre tap. The trunk,
+the H-tree and the register tree above its leaves route on M6 and M7
+alone, so that matching branches of the H-tree run on the same layers.
 
 The insertion delay budget is 280 ps from ``clk`` to the slice pins and 250
 ps inside the slice, 530 ps in all against the limit of 590 ps. Skew is taken

@@ -28,4 +28,6 @@ r10    sf_top      sign-off      +49.8     0        -3.9    0         0      136
 r11    sf_slice    final         +20.8     0        +3.9    0         0      --            ``r11_slice_balance.rst``
 r12    sf_slice    sign-off      +30.7     0        +5.1    0         0      11,899        ``r12_slice_signoff.rst``
 r13    sf_top      sign-off      +7.0      0        -1.5    0         0      136,794       ``r13_top_on_signed_slice.rst``
+r14    sf_slice    sign-off      +30.7     0        +11.4   0         0      11,899        ``r14_closure.rst``
+r14    sf_top      sign-off      +32.6     0        +3.3    0         0      136,794       ``r14_closure.rst``
 =====  ==========  ============  ========  =======  ======  ========  =====  ============  ============================

@@ -32,9 +32,12 @@ TOP_ECO_KEY   := $(call key,$(TOP_ROUTE_KEY), \
                    flow/common/eco.tcl flow/common/extract.tcl flow/common/net_names.tcl \
                    flow/common/route_check.tcl flow/common/summary.tcl $(TIMING_TCL) \
                    $(TOP_SDC) $(SIGNOFF_SDC) $(PLATFORM_DIR)/rcx_patterns.rules)
-# The final database comes from the ECO stage, or with TOP_ROUTED=route
-# straight from the routing stage.
-TOP_ROUTED     ?= eco
+# The final database comes from the routing stage. On r14 the ECO stage
+# needed one hold buffer after its swaps, and the router, which then routes
+# the whole top again, was left with 703 M1 and M2 spacing markers that
+# its second pass did not clear, so 'make TOP_ROUTED=eco' takes the ECO
+# stage in only once that is mended.
+TOP_ROUTED     ?= route
 TOP_ROUTED_KEY := $(if $(filter eco,$(TOP_ROUTED)),$(TOP_ECO_KEY),$(TOP_ROUTE_KEY))
 TOP_FINAL_KEY := $(call key,$(TOP_ROUTED_KEY) $(TOP_ROUTED), \
                    flow/top/final.tcl flow/common/extract.tcl flow/common/net_names.tcl flow/top/report.tcl \
@@ -62,7 +65,8 @@ $(TOP)/route.$(TOP_ROUTE_KEY).done: $(TOP)/cts.$(TOP_CTS_KEY).done
 
 # Slews and hold are repaired on extracted parasitics of the routed
 # database as in the slice's ECO stage. Detailed routing runs at the
-# routing stage's thread count, since it routes again when a net changed.
+# routing stage's thread count, since it routes the whole top again when a
+# net changed.
 $(TOP)/eco.$(TOP_ECO_KEY).done: $(TOP)/route.$(TOP_ROUTE_KEY).done
 	$(call run_stage,sf_top ECO,$(TOP)/logs/5_eco.log,$(TOP)/eco, \
 	  { DB=$(TOP)/5_route.odb SPEF=$(TOP)/5_route.spef openroad -no_init -exit flow/common/extract.tcl && \
