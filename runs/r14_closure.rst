@@ -105,8 +105,10 @@ In the routed top the H-tree's halves now run on the same layer:
 
 The west slices are still clocked about 10 ps after the east ones (sinks
 of slices 0, 1, 4 and 5 early from 380.3 ps, of slices 2, 3, 6 and 7 from
-368.8 ps, SS with 5% OCV); the 31.5 um of the spine on M4 were not traced
-to a branch. ``make clock_flat`` on the routed top over the routed slice:
+368.8 ps, SS with 5% OCV). The spine's M4 lies on its west branch: from the
+tap at x 269.0 um it runs on M4 to x 237.7 um before it rises to M6, which
+the layer range of global route should have kept it from; why the router
+took it there was not traced. ``make clock_flat`` on the routed top over the routed slice:
 
 ::
 
@@ -178,3 +180,57 @@ Flat hold at FF, which missed by 4.6 ps into slices 1 and 5 in r13, now
 holds by 8.0 ps, and its pending row was removed. The floorplan check's
 top rule fails on r13's placement (4 second stages in a chain) and on the
 planted fault of ``tests/sync_chain_fault.sh``.
+
+Sign-off of the top
+===================
+
+The full sign-off run of the top in both modes (``signoff run
+signoff/sf_top.toml --record``, 76 minutes beside the own checks) passed
+28 checks, among them electrical (worst slew 293.9 ps at SS against 320
+ps), IR (VDD 1.51%, VSS 1.56% against 2%), routing, the deck (0 markers on
+the 281 of 1,404 windows it sampled), levels and the outline goal
+(136,794 um2 against at most 138,000 um2). It failed one:
+
+::
+
+    FAIL  slack        30 of 31 items passed, 788 s
+            fail pending/hold/*: nothing fails under the pending row sf_top:slack:hold/*: remove the row
+    SIGNOFF FAIL sf_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The row was removed and the slack check run again alone (``--only slack``,
+its own output folder), which passed all 36 items: setup +32.6 ps (SS),
+hold +22.8 ps (SS) and +3.3 ps (FF) in func, and +3.3 ps (FF) in shift.
+The worst hold is the scan input ``scan_in[8]`` into ``g_slice[4]``'s
+``scan_in[0]``, the endpoint that the ECO stage had read at +3.2 ps before
+its swaps. No full run has been made with the row removed, so the top is
+not signed off by this run.
+
+``scripts/signoff_summary.sh report build/signoff`` over these logs:
+
+::
+
+    signoff sf_slice       SIGNOFF PASS   28 passed
+    signoff sf_top         SIGNOFF FAIL   28 passed; failed: slack
+    check_floorplan        PASS           22 of 22 rules
+    check_floorplan_top    PASS           3 of 3 rules
+    scan_shift_slice       PASS           4 of 4 chains
+    scan_shift_top         PASS           17 of 17 chains
+    reset_x                PASS           no control output X in 3333 ns after both resets
+    slvt_share             PASS           sf_slice 10.48%, sf_top 6.99%, whole 10.10%
+    clock_flat             FAIL           insertion 475.2 ps (limit 590.0), skew 134.1 ps (limit 100.0)
+    flat_timing_func_SS    PASS           setup +38.8 ps, hold +22.8 ps
+    flat_timing_func_FF    PASS           hold +8.0 ps
+    flat_timing_shift_SS   PASS           setup +815.4 ps, hold +37.3 ps
+    flat_timing_shift_FF   PASS           hold +13.5 ps
+    verdict: FAIL, 11 of 13 passed, not passed: signoff sf_top, clock_flat
+
+What was not done
+=================
+
+- ``make signoff`` was not run as one command from a clean checkout; its
+  steps were run one by one on this build in the same order.
+- The hand-off views were not built from this run.
+- The register tree's estimate was not set back to M7's values, and the
+  tree was not rebuilt after this run's flat clock result.
+- The slice's tree, at 30.7 ps of skew against its 20 ps budget, was not
+  rebuilt.

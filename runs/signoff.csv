@@ -8,9 +8,9 @@ sf_slice,core_area_um2,11169.6
 sf_slice,die_area_um2,11899
 sf_slice,excepted_endpoints,0
 sf_slice,exceptions,4
-sf_slice,hold_slack_ns,0.005118
+sf_slice,hold_slack_ns,0.011383
 sf_slice,period_ns,1.111
-sf_slice,power_mw,20.4624
+sf_slice,power_mw,20.4622
 sf_slice,setup_slack_ns,0.030696
 sf_slice,synth_cells,14837
 sf_slice,timed_endpoints,18096
@@ -19,16 +19,16 @@ sf_top,bench_decision_latency_cycles,8
 sf_top,bench_local_requests_per_cycle,1
 sf_top,bench_remote_requests_per_cycle,1
 sf_top,bench_same_slice_local_requests_per_cycle,0.451
-sf_top,cell_area_um2,3200.66
+sf_top,cell_area_um2,2913.07
 sf_top,core_area_um2,135940
 sf_top,die_area_um2,136794
 sf_top,excepted_endpoints,1202
 sf_top,exceptions,16
-sf_top,hold_slack_ns,-0.001473
+sf_top,hold_slack_ns,0.003302
 sf_top,max_delays_ns,5.111
 sf_top,period_ns,1.111
-sf_top,power_mw,168.557
-sf_top,setup_slack_ns,0.006962
-sf_top,synth_cells,14872
-sf_top,timed_endpoints,18504
-sf_top,wire_length_um,254619
+sf_top,power_mw,168.498
+sf_top,setup_slack_ns,0.032621
+sf_top,synth_cells,14973
+sf_top,timed_endpoints,18496
+sf_top,wire_length_um,260491

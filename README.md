@@ -16,8 +16,10 @@ swapped 25 cells for hold, and its full sign-off run in both modes ended
 SIGNOFF PASS (r14). The top was rebuilt on that slice with its clock tree's
 inner nets on fixed layers, its scan chains ordered by clock leaf after the
 tree and its synchronizers out of the chains, routed with no violation and
-streamed to GDS (r14). Its hold at FF now holds in sign-off, and flat
-timing across both levels passes in both modes. The flat clock skew still
+streamed to GDS (r14). Its full sign-off run passed 28 checks and failed
+only slack, on a pending hold row with nothing left under it; with the row
+removed, the slack check alone passes (hold +3.3 ps at FF). Flat timing
+across both levels passes in both modes. The flat clock skew still
 misses (134.1 ps against 100 ps), because the top registers came out about
 25 ps earlier against the slices than the tree stage estimated, and the
 top's ECO stage cannot yet add a buffer without the router failing (see
@@ -52,13 +54,15 @@ FF for hold.
 | Synchronizer flops out of the chains | all 12 | 12 plain, 0 in a chain (`make check_floorplan_top`) | r14 |
 | Four-state reset simulation | no control output unknown | PASS on the routed top over the routed slice | r14 |
 | Top routing | 0 violations | 0 after 12 passes | r14 |
+| Top deck violations | 0 | 0 (deck on 281 of 1,404 windows) | r14 |
+| Outlines | slice 11,700 to 12,000 um2, top at most 138,000 um2 | 11,899 um2 and 136,794 um2 | r14 |
 | Top timing, final stage (OpenROAD, slices by Liberty) | 0 ps | func setup +32.6 ps (SS), hold +3.2 ps (FF); shift hold +2.4 ps (FF) | r14 |
-| Top timing, sign-off, slices by Liberty | 0 ps | TOP_SIGNOFF_TIMING | r14 |
-| Top worst slew (sign-off) | 320 ps | TOP_SLEW | r14 |
-| Static IR drop, top, at the bump feed points | 2.0% | TOP_IR | r14 |
+| Top timing, sign-off, slices by Liberty | 0 ps | func setup +32.6 ps (SS), hold +22.8 ps (SS) and +3.3 ps (FF, at `scan_in[8]` into `g_slice[4]`); shift hold +3.3 ps (FF) | r14 |
+| Top worst slew (sign-off) | 320 ps | 293.9 ps (SS) | r14 |
+| Static IR drop, top, at the bump feed points | 2.0% | VDD 1.51%, VSS 1.56% (five points a strap under each bump) | r14 |
 | Insertion delay, skew, flat | 590 ps, 100 ps | 475.2 ps, 134.1 ps (skew missed) | r14 |
 | Flat timing, both levels | 0 ps | func setup +38.8 ps (SS), hold +22.8 ps (SS), +8.0 ps (FF); shift setup +815.4 ps, hold +37.3 ps (SS), +13.5 ps (FF) | r14 |
-| Sign-off | SIGNOFF PASS | SIGNOFF_CELL | r14 |
+| Sign-off | SIGNOFF PASS | slice PASS, 28 passed; top FAIL, 28 passed, slack failed only on its stale pending hold row, and passed when run alone after the row was removed (`--only slack`) | r14 |
 
 The block is smaller than the planned 179,000 cells: even at the largest
 accepted tracker depth of 48 the slice synthesizes to 14,837 cells. No
@@ -68,9 +72,10 @@ logic was added to reach a size.
 
 - The flat clock skew is 134.1 ps against 100 ps (r14; 157.4 ps in r13).
   The H-tree's halves now run on the same layers and reach their slices
-  within about 10 ps of each other (the west still later; 31.5 um of the
-  spine on M4 were not traced to a branch). The top registers, though,
-  came out about 25 ps earlier against the slice pins than the tree stage
+  within about 10 ps of each other. The west is still later: the router
+  ran the spine's west branch on M4 for its first 31 um from the tap. The
+  top registers, though, came out about 25 ps earlier against the slice
+  pins than the tree stage
   estimated with M6 and M7 values, and their earliest sink (341.1 ps) now
   sets the skew. The slice's own sinks span about 92 ps under the derate,
   with 30.7 ps of nominal skew against its 20 ps budget, so closing with
