@@ -224,12 +224,19 @@ not signed off by this run.
     flat_timing_shift_FF   PASS           hold +13.5 ps
     verdict: FAIL, 11 of 13 passed, not passed: signoff sf_top, clock_flat
 
+Hand-off views
+==============
+
+``make -j4 handoff`` wrote the hand-off views from this run's databases in
+2 minutes, and its own check passed 38 items. The manifest gives the top's
+sign-off verdict as FAIL, as its full run ended, so these views are a trial
+of the target, not a release.
+
 What was not done
 =================
 
 - ``make signoff`` was not run as one command from a clean checkout; its
   steps were run one by one on this build in the same order.
-- The hand-off views were not built from this run.
 - The register tree's estimate was not set back to M7's values, and the
   tree was not rebuilt after this run's flat clock result.
 - The slice's tree, at 30.7 ps of skew against its 20 ps budget, was not
