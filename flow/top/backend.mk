@@ -32,13 +32,23 @@ TOP_ECO_KEY   := $(call key,$(TOP_ROUTE_KEY), \
                    flow/common/eco.tcl flow/common/extract.tcl flow/common/net_names.tcl \
                    flow/common/route_check.tcl flow/common/summary.tcl $(TIMING_TCL) \
                    $(TOP_SDC) $(SIGNOFF_SDC) $(PLATFORM_DIR)/rcx_patterns.rules)
-# The final database comes from the routing stage. On r14 the ECO stage
-# needed one hold buffer after its swaps, and the router, which then routes
-# the whole top again, was left with 703 M1 and M2 spacing markers that
-# its second pass did not clear, so 'make TOP_ROUTED=eco' takes the ECO
-# stage in only once that is mended.
-TOP_ROUTED     ?= route
-TOP_ROUTED_KEY := $(if $(filter eco,$(TOP_ROUTED)),$(TOP_ECO_KEY),$(TOP_ROUTE_KEY))
+# The clock-balance stage swaps the top's clock buffers between flavours on
+# the routed top, against flat arrivals over the routed slice, so it also
+# follows the slice's final stage. Three rounds of model and measurement.
+TOP_CLOCK_ROUNDS := 3
+TOP_CLOCK_KEY := $(call key,$(TOP_ROUTE_KEY) $(SLICE_FINAL_KEY) $(TOP_CLOCK_ROUNDS), \
+                   flow/top/clock_balance.sh flow/top/clock_balance.tcl flow/top/clock_balance.py \
+                   flow/top/clock_swaps.tcl flow/common/extract.tcl flow/common/net_names.tcl \
+                   $(COMMON_TCL) $(TOP_SDC) $(PLATFORM_DIR)/rcx_patterns.rules)
+# The final database comes from the clock-balance stage. On r14 the ECO
+# stage needed one hold buffer after its swaps, and the router, which then
+# routes the whole top again, was left with 703 M1 and M2 spacing markers
+# that its second pass did not clear, so the ECO stage ('make
+# TOP_ROUTED=eco', from the routing stage's database) stays out of the
+# chain until that is mended. 'make TOP_ROUTED=route' skips the clock
+# balance.
+TOP_ROUTED     ?= clock
+TOP_ROUTED_KEY := $(if $(filter eco,$(TOP_ROUTED)),$(TOP_ECO_KEY),$(if $(filter clock,$(TOP_ROUTED)),$(TOP_CLOCK_KEY),$(TOP_ROUTE_KEY)))
 TOP_FINAL_KEY := $(call key,$(TOP_ROUTED_KEY) $(TOP_ROUTED), \
                    flow/top/final.tcl flow/common/extract.tcl flow/common/net_names.tcl flow/top/report.tcl \
                    flow/common/summary.tcl $(TIMING_TCL) $(TOP_SDC) $(TOP_SHIFT_SDC) \
@@ -73,6 +83,13 @@ $(TOP)/eco.$(TOP_ECO_KEY).done: $(TOP)/route.$(TOP_ROUTE_KEY).done
 	    THREADS=$(TOP_ROUTE_THREADS) OUT_DIR=$(TOP) SDC=$(TOP_SDC) $(TOP_VIEWS) $(TOP_LAYERS) \
 	      openroad -no_init -exit flow/common/eco.tcl; })
 	@cat $(TOP)/eco_before.rpt
+
+# Flavour swaps of the top's clock buffers against the flat skew
+# (flow/top/clock_balance.sh); no wire changes.
+$(TOP)/clock.$(TOP_CLOCK_KEY).done: $(TOP)/route.$(TOP_ROUTE_KEY).done $(SLICE)/final.$(SLICE_FINAL_KEY).done
+	$(call run_stage,sf_top clock balance,$(TOP)/logs/5_clock.log,$(TOP)/clock, \
+	  THREADS=$(THREADS) PYTHON=$(PYTHON) flow/top/clock_balance.sh $(TOP) $(SLICE) $(TOP_SDC) $(TOP_CLOCK_ROUNDS))
+	@cat $(TOP)/clock_balance.rpt
 
 # -----------------------------------------------------------------------------
 # Final database, parasitics and timing
@@ -112,9 +129,10 @@ $(TOP)/routed_picture.$(TOP_ROUTED_PICTURE_KEY).done: $(TOP)/final.$(TOP_FINAL_K
 	  ODB=$(TOP)/6_final.odb PNG=$(TOP)/6_final.png \
 	  openroad -no_init -exit flow/common/picture.tcl)
 
-.PHONY: top_cts top_route top_eco top_final top_gds top_routed_picture
+.PHONY: top_cts top_route top_clock top_eco top_final top_gds top_routed_picture
 top_cts:            $(TOP)/cts.$(TOP_CTS_KEY).done
 top_route:          $(TOP)/route.$(TOP_ROUTE_KEY).done
+top_clock:          $(TOP)/clock.$(TOP_CLOCK_KEY).done
 top_eco:            $(TOP)/eco.$(TOP_ECO_KEY).done
 top_final:          $(TOP)/final.$(TOP_FINAL_KEY).done
 top_gds:            $(TOP)/gds.$(TOP_GDS_KEY).done
