@@ -4,7 +4,7 @@
 # =============================================================================
 set -uo pipefail
 
-usage="usage: $0 run | $0 report [FOLDER]"
+usage="usage: $0 run | level sf_slice|sf_top | checks | summary | report [FOLDER]"
 build=${BUILD:-build}
 
 runs=(sf_slice sf_top)
@@ -16,25 +16,29 @@ checks=(check_floorplan check_floorplan_top scan_shift_slice scan_shift_top rese
 # -----------------------------------------------------------------------------
 # Each command's output goes to NAME.log and its exit status to NAME.rc.
 # A failed or open run does not stop the checks after it, and the verdict
-# is only drawn in the summary.
-run_all() {
+# is only drawn in the summary. make signoff runs each level's sign-off run
+# as soon as the level is built, and the own checks once both are, so
+# that with make -j the slice's run goes on while the top is built.
+run_level() {
+  local folder=$1
+  local name=$2
+
+  mkdir -p "$folder"
+  rm -f "$folder/$name.log" "$folder/$name.rc"
+  echo "== signoff $name"
+  signoff run "signoff/$name.toml" --out "$folder/$name" -j "${THREADS:-8}" > "$folder/$name.log" 2>&1
+  echo $? > "$folder/$name.rc"
+  echo "   $(judge_run "$name" "$folder" | tr '\t' ' ')"
+}
+
+run_checks() {
   local folder=$1
   local name
 
   mkdir -p "$folder/own"
-  for name in "${runs[@]}"; do
-    rm -f "$folder/$name.log" "$folder/$name.rc"
-  done
   for name in "${checks[@]}"; do
     rm -f "$folder/own/$name.log" "$folder/own/$name.rc"
   done
-
-  for name in "${runs[@]}"; do
-    echo "== signoff $name"
-    signoff run "signoff/$name.toml" --out "$folder/$name" -j "${THREADS:-8}" 2>&1 | tee "$folder/$name.log"
-    echo "${PIPESTATUS[0]}" > "$folder/$name.rc"
-  done
-
   for name in "${checks[@]}"; do
     echo "== $name"
     make --no-print-directory "$name" > "$folder/own/$name.log" 2>&1
@@ -249,7 +253,20 @@ summary() {
 # -----------------------------------------------------------------------------
 case ${1:-} in
   run)
-    run_all "$build/signoff"
+    for name in "${runs[@]}"; do
+      run_level "$build/signoff" "$name"
+    done
+    run_checks "$build/signoff"
+    summary "$build/signoff" | tee "$build/signoff/summary.txt"
+    ;;
+  level)
+    [[ " ${runs[*]} " == *" ${2:-} "* ]] || { echo "$usage" >&2; exit 2; }
+    run_level "$build/signoff" "$2"
+    ;;
+  checks)
+    run_checks "$build/signoff"
+    ;;
+  summary)
     summary "$build/signoff" | tee "$build/signoff/summary.txt"
     ;;
   report)
