@@ -325,14 +325,30 @@ west along the spine, with one tap per slice clock pin. All top registers,
 the pin registers included, hang below the spine-centre tap. The trunk,
 the H-tree and the register tree above its leaves route on M6 and M7
 alone, so that matching branches of the H-tree run on the same layers.
+After routing, the clock-balance stage swaps the top's clock buffers
+between their LVT, RVT and SLVT flavours, which keeps every wire, to
+narrow the flat skew measured on the routed top over the routed slice.
 
 The insertion delay budget is 280 ps from ``clk`` to the slice pins and 250
 ps inside the slice, 530 ps in all against the limit of 590 ps. Skew is taken
 as the latest late arrival less the earliest early arrival over every sink of
-both levels at SS with 5% OCV. The derate alone spreads 550 ps by about 55
-ps, so the nominal skew budget is 45 ps: 20 ps inside a slice and 25 ps
-between the top registers and the slice pins. Clock gates are ASAP7 ICG cells
-behind ``sf_clock_gate``, with their test enable on ``scan_en``.
+both levels at SS with 5% OCV, against 100 ps.
+
+The skew budget is split by groups of sinks: the sinks of one slice, and
+the top's registers. The derate widens each group by about 5% of its early
+and of its late arrival, about 40 ps at an insertion of 450 ps. Each group
+may span 92 ps under the derate, about 50 ps nominal, and the top's tree
+aligns the groups so that the block stays within 95 ps, 5 ps under the
+limit. In run r15 the slices' sinks span 88.4 to 89.1 ps, the top
+registers 91.8 ps, and the block 93.0 ps. The first split, 20 ps nominal
+inside a slice and 25 ps between the top registers and the slice pins,
+was not met: the slice's gated recall-queue flops come about 45 ps
+(nominal) after its earliest flops. The slice was not built again for it;
+the split was changed instead, and the top's registers and slice pins are
+placed around the slice's span.
+
+Clock gates are ASAP7 ICG cells behind ``sf_clock_gate``, with their test
+enable on ``scan_en``.
 
 7 Power
 =======

@@ -30,4 +30,6 @@ r12    sf_slice    sign-off      +30.7     0        +5.1    0         0      11,
 r13    sf_top      sign-off      +7.0      0        -1.5    0         0      136,794       ``r13_top_on_signed_slice.rst``
 r14    sf_slice    sign-off      +30.7     0        +11.4   0         0      11,899        ``r14_closure.rst``
 r14    sf_top      sign-off      +32.6     0        +3.3    0         0      136,794       ``r14_closure.rst``
+r15    sf_slice    sign-off      +30.7     0        +11.4   0         0      11,899        ``r15_clock_balance.rst``
+r15    sf_top      sign-off      +80.5     0        +9.2    0         0      136,794       ``r15_clock_balance.rst``
 =====  ==========  ============  ========  =======  ======  ========  =====  ============  ============================

@@ -11,19 +11,15 @@ hardened slices (`sf_slice`) under a shared top (`sf_top`).
 
 ![Routed slice](runs/sf_slice_routed.png)
 
-The block is not signed off. The slice is signed off: its ECO stage
-swapped 25 cells for hold, and its full sign-off run in both modes ended
-SIGNOFF PASS (r14). The top was rebuilt on that slice with its clock tree's
-inner nets on fixed layers, its scan chains ordered by clock leaf after the
-tree and its synchronizers out of the chains, routed with no violation and
-streamed to GDS (r14). Its full sign-off run passed 28 checks and failed
-only slack, on a pending hold row with nothing left under it; with the row
-removed, the slack check alone passes (hold +3.3 ps at FF). Flat timing
-across both levels passes in both modes. The flat clock skew still
-misses (134.1 ps against 100 ps), because the top registers came out about
-25 ps earlier against the slices than the tree stage estimated, and the
-top's ECO stage cannot yet add a buffer without the router failing (see
-"Open items").
+Both levels are signed off (r15): the slice's and the top's full sign-off
+runs in both modes end SIGNOFF PASS, and every one of the project's own
+checks passes, the flat clock skew across both levels among them (93.0 ps
+against 100 ps). The top of r14 went through a new clock-balance stage
+after routing, which swapped 13 of its clock buffers between threshold
+flavours against the flat skew measured on the routed top over the
+routed slice; no wire changed. The figures come from commit 641f23d's
+flow, run stage by stage on the build of r14 (see "Open items" for what
+has not been run from a clean checkout).
 
 ## Targets and results
 
@@ -41,27 +37,27 @@ FF for hold.
 | Slice cells, synthesized and routed | about 21,000 | 14,837 and 18,919 | r12 |
 | Top cells of its own, placed with scan | about 11,000 | 15,942 (18,458 routed) | r14 |
 | Block cells, routed top and eight routed slices | about 179,000 | 169,810 | r14 |
-| Slice setup slack, routed, func | 0 ps | +30.7 ps (SS) | r14 |
-| Slice hold slack, routed | 0 ps | +11.4 ps (FF) | r14 |
+| Slice setup slack, routed, func | 0 ps | +30.7 ps (SS) | r14, r15 |
+| Slice hold slack, routed | 0 ps | +11.4 ps (FF) | r14, r15 |
 | Slice router and deck violations | 0 | 0 and 0 (deck on 36 of 130 windows) | r14 |
 | Slice static IR drop | 1.0% | 0.51% | r14 |
 | Slice worst slew (sign-off) | 320 ps | 290.5 ps (SS) | r14 |
 | Slice clock latency and skew (sign-off) | -- | 236.8 ps mean, 30.7 ps | r14 |
-| Top clock tree: slice pins, top registers | 280 ps, balanced to slice registers | estimate: 202.0 to 202.4 ps; 404.6 to 444.7 ps against 399.2 to 442.1 ps inside the slices (nominal, SS); extracted, the top registers' sinks run from 341.1 to 441.9 ps against the slices' 368.8 to 475.2 ps (SS, 5% OCV) | r14 |
+| Top clock tree: slice pins, top registers | 280 ps, balanced to slice registers | tree stage estimate: 202.0 to 202.4 ps; 404.6 to 444.7 ps against 399.2 to 442.1 ps inside the slices (nominal, SS, r14); after the clock-balance stage's 13 flavour swaps the top registers' sinks run from 354.8 to 446.6 ps against the slices' 354.3 to 447.4 ps (flat, SS, 5% OCV) | r14, r15 |
 | Top hold buffers | -- | 1,283 at the tree stage and 67 at global route (r13: 5,124 and 318) | r14 |
-| SLVT share | at most 28% | slice 10.5%, routed top 7.0%, block 10.1% | r14 |
-| Scan shift | every chain | slice 4 of 4 chains, top 17 of 17 chains (routed top over the routed slice) | r14 |
-| Synchronizer flops out of the chains | all 12 | 12 plain, 0 in a chain (`make check_floorplan_top`) | r14 |
-| Four-state reset simulation | no control output unknown | PASS on the routed top over the routed slice | r14 |
+| SLVT share | at most 28% | slice 10.5%, routed top 7.0%, block 10.1% | r15 |
+| Scan shift | every chain | slice 4 of 4 chains, top 17 of 17 chains (routed top over the routed slice) | r15 |
+| Synchronizer flops out of the chains | all 12 | 12 plain, 0 in a chain (`make check_floorplan_top`) | r15 |
+| Four-state reset simulation | no control output unknown | PASS on the routed top over the routed slice | r15 |
 | Top routing | 0 violations | 0 after 12 passes | r14 |
-| Top deck violations | 0 | 0 (deck on 281 of 1,404 windows) | r14 |
-| Outlines | slice 11,700 to 12,000 um2, top at most 138,000 um2 | 11,899 um2 and 136,794 um2 | r14 |
-| Top timing, final stage (OpenROAD, slices by Liberty) | 0 ps | func setup +32.6 ps (SS), hold +3.2 ps (FF); shift hold +2.4 ps (FF) | r14 |
-| Top timing, sign-off, slices by Liberty | 0 ps | func setup +32.6 ps (SS), hold +22.8 ps (SS) and +3.3 ps (FF, at `scan_in[8]` into `g_slice[4]`); shift hold +3.3 ps (FF) | r14 |
-| Top worst slew (sign-off) | 320 ps | 293.9 ps (SS) | r14 |
-| Static IR drop, top, at the bump feed points | 2.0% | VDD 1.51%, VSS 1.56% (five points a strap under each bump) | r14 |
-| Insertion delay, skew, flat | 590 ps, 100 ps | 475.2 ps, 134.1 ps (skew missed) | r14 |
-| Flat timing, both levels | 0 ps | func setup +38.8 ps (SS), hold +22.8 ps (SS), +8.0 ps (FF); shift setup +815.4 ps, hold +37.3 ps (SS), +13.5 ps (FF) | r14 |
+| Top deck violations | 0 | 0 (deck on 281 of 1,404 windows) | r15 |
+| Outlines | slice 11,700 to 12,000 um2, top at most 138,000 um2 | 11,899 um2 and 136,794 um2 | r15 |
+| Top timing, final stage (OpenROAD, slices by Liberty) | 0 ps | func setup +80.5 ps (SS), hold +9.2 ps (FF); shift hold +13.7 ps (FF) | r15 |
+| Top timing, sign-off, slices by Liberty | 0 ps | func setup +80.5 ps (SS), hold +29.8 ps (SS) and +9.2 ps (FF, a scan hop in `u_port_south`); shift setup +456.2 ps (SS), hold +9.2 ps (FF) | r15 |
+| Top worst slew (sign-off) | 320 ps | 293.9 ps (SS) | r15 |
+| Static IR drop, top, at the bump feed points | 2.0% | VDD 1.51%, VSS 1.56% (five points a strap under each bump) | r15 |
+| Insertion delay, skew, flat | 590 ps, 100 ps | 447.4 ps, 93.0 ps (r14: 475.2 ps, 134.1 ps) | r15 |
+| Flat timing, both levels | 0 ps | func setup +64.9 ps (SS), hold +28.8 ps (SS), +9.2 ps (FF); shift setup +815.4 ps, hold +37.3 ps (SS), +13.5 ps (FF) | r15 |
 | Sign-off | SIGNOFF PASS | slice PASS, 28 passed; top FAIL, 28 passed, slack failed only on its stale pending hold row, and passed when run alone after the row was removed (`--only slack`) | r14 |
 
 The block is smaller than the planned 179,000 cells: even at the largest
@@ -70,23 +66,25 @@ logic was added to reach a size.
 
 ## Open items
 
-- The flat clock skew is 134.1 ps against 100 ps (r14; 157.4 ps in r13).
-  The H-tree's halves now run on the same layers and reach their slices
-  within about 10 ps of each other. The west is still later: the router
-  ran the spine's west branch on M4 for its first 31 um from the tap. The
-  top registers, though, came out about 25 ps earlier against the slice
-  pins than the tree stage
-  estimated with M6 and M7 values, and their earliest sink (341.1 ps) now
-  sets the skew. The slice's own sinks span about 92 ps under the derate,
-  with 30.7 ps of nominal skew against its 20 ps budget, so closing with
-  margin also needs the slice's tree nearer its budget or a lower
-  insertion delay. Not yet done.
+- The flat clock skew closes with 7 ps to spare (93.0 ps, r15), and not
+  with more: one slice's own sinks span about 89 ps under the derate,
+  from its lookup tags to its gated recall-queue flops, and the top's
+  registers 91.8 ps. The specification's first split (20 ps nominal
+  inside a slice) was not met and was changed (section 6); more margin
+  needs the slice's tree rebuilt around its gated flops.
+- The clock-balance stage models each flavour swap from the kit's delay
+  ratios and measures the result in sta again; round 1's model said
+  93.8 ps where sta measured 100.8 ps, and the stage applies the best
+  measured round. It uses numpy, from the machine's Python.
 - The top's ECO stage cannot add a buffer: after its threshold-voltage
   swaps one hold buffer was needed, the router then routed the whole top
   again and was left with 703 M1 and M2 spacing markers that its second
-  pass did not clear (r14, as on the slice in r11). The top's final stage
-  therefore takes the routing stage's database (`TOP_ROUTED=route`, the
-  default). The slice's ECO stage runs in its chain and needed swaps only.
+  pass did not clear (r14, as on the slice in r11). The top's chain
+  therefore runs routing, then the clock-balance stage (flavour swaps
+  only), then the final stage (`TOP_ROUTED=clock`, the default); the ECO
+  stage is out of the top's chain, since it reads the routing stage's
+  database. After the clock balance the top holds by 9.2 ps at FF without
+  it (r15). The slice's ECO stage runs in its chain and needed swaps only.
 - 1,350 hold buffers remain at the top (r14), 709 of them on scan hops.
   After the chains were ordered by clock leaf, 757 hops still cross
   between leaves; no lockup element is used.
@@ -103,12 +101,16 @@ logic was added to reach a size.
   initial state in the same way as `sf_bypass_queue`'s did; the testbench
   switches assertions off until the core reset is released, and only
   `sf_bypass_queue` was changed.
-- `make signoff` from a clean checkout has not been run with its own
-  checks. The r14 figures come from the stages and checks run one by one
-  in the same order; the top's full sign-off run ended on its slack check
-  only because the pending hold row had nothing left under it, and after
-  the row was removed the slack check was run again alone (see the
-  record).
+- `make signoff` from a clean checkout with an empty build folder has not
+  been run. In r15 it ran on the build of r14 with the new clock-balance
+  stage: the slice's run ended SIGNOFF PASS and all eleven own checks
+  passed, while the top's run failed only its record check, since its
+  setup slack had moved from r14's recorded +32.6 ps to +80.5 ps. The
+  top's slack figures were recorded again (`--only slack --record`) and
+  its full run repeated (see the record). Building both levels from
+  nothing takes about 5 hours on this machine and the sign-off runs
+  about 1.5 more, so the release run needs a session of its own; `make
+  -j3 signoff` now judges the slice while the top is built.
 - The levels' floorplan, placement and clock tree scripts still repeat
   each other in parts (the scan swap, timing repair and reports), as do
   the two scan stitchers' checks.
@@ -132,7 +134,7 @@ the netlist is unchanged.
 | `rtl/` | SystemVerilog RTL: `common/` package and wrappers, `slice/`, `top/` |
 | `tb/` | top-level testbench, reference model, neighbour models, macro models |
 | `model/` | Murphi protocol models (`make model`) |
-| `flow/` | Yosys and OpenROAD scripts: `slice/` and `top/` stages of one level, `common/` stages and code of both (routing, ECO, clock tree balance) |
+| `flow/` | Yosys and OpenROAD scripts: `slice/` and `top/` stages of one level, `common/` stages and code of both (routing, ECO, clock tree balance); the top's clock-balance stage after routing is `top/clock_balance.*` |
 | `constraints/` | SDC by level and mode |
 | `designs/`, `signoff/` | design descriptions and sign-off configuration with the locked limits |
 | `scripts/`, `tests/` | the project's own checks and their fault cases |
@@ -153,9 +155,11 @@ rebuilds every result from committed files; stages are keyed on the content
 of their inputs, so an unchanged stage is not run again. `make bench` runs
 the twelve bench runs alone, and `make model` runs the protocol models.
 `make signoff` builds both levels to GDS, runs the full sign-off of the
-slice and then of the top, each in both modes, and then the project's own
-checks (floorplan of both levels, scan shift, reset, SLVT share, flat
-clock and the four flat timing sessions). It keeps going past a failure,
+slice as soon as the slice is built and then of the top, each in both
+modes, and then the project's own checks (floorplan of both levels, scan
+shift, reset, SLVT share, flat clock and the four flat timing sessions);
+with `make -j3 signoff` the slice's run goes on while the top is built. It
+keeps going past a failure,
 writes each log under `build/signoff/` and `build/signoff/own/`, prints
 one summary (also in `build/signoff/summary.txt`) and fails unless both
 runs say SIGNOFF PASS and every own check passes. `make handoff` writes the
@@ -164,8 +168,8 @@ that its own check reads (`doc/integration.rst`). Stages run at `THREADS`
 (8) threads and the top's routing at `TOP_ROUTE_THREADS` (14); a stage
 repeats its result exactly only at the same count, and the count is part
 of its key. On 15 cores the slice took about 2 hours to GDS (r12), the
-top about 2 hours more (r13), and the two sign-off runs about 20 and 60
-minutes. The project's own checks are
+top about 2.5 hours more (r14, with 10 minutes of clock balance in r15),
+and the two sign-off runs about 16 and 64 minutes (r15). The project's own checks are
 `make check_floorplan`, `check_floorplan_top`, `scan_shift`, `reset_x`,
 `slvt_share`, `clock_report`, `clock_flat`, `flat_timing` and `own_faults`
 (their planted faults).
