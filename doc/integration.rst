@@ -45,9 +45,10 @@ folder that the check fails on an empty view, a changed checksum, a
 database of another run, a GDS that the sign-off run did not judge, a
 missing view and a manifest that can't be read.
 
-Every figure below names its run. The slice figures come from run r12
-and the top figures from run r13, and a later run replaces them table by
-table.
+Every figure below names its run. The hand-off is built from run r15,
+whose slice is that of r12 with the ECO stage of r14 and whose top is that
+of r14 with the clock-balance stage of r15. Figures that r15 did not
+measure again keep the run that measured them.
 
 2 Outline
 =========
@@ -59,8 +60,8 @@ specification, section 5.3, and the bus plan, section 1.
 ============  ===================  ============  =============================  =====
 Level         Outline              Signals       Supply rails and straps        Run
 ============  ===================  ============  =============================  =====
-``sf_top``    537.84 x 254.34 um   M2 to M7      M1, M2, M7, M8, M9             r13
-``sf_slice``  122.418 x 97.200 um  M2 to M6      M1, M2, M5, M6                 r12
+``sf_top``    537.84 x 254.34 um   M2 to M7      M1, M2, M7, M8, M9             r13, r15
+``sf_slice``  122.418 x 97.200 um  M2 to M6      M1, M2, M5, M6                 r12, r15
 ============  ===================  ============  =============================  =====
 
 The top's abstract blocks M1 to M7 over the whole outline, and leaves M8
@@ -73,7 +74,8 @@ contains no routing above M7.
 
 Every signal pin of the top is 0.024 um wide and reaches 0.084 um into the
 outline from its edge. The pins are placed in three groups, as measured on
-the top's abstract LEF of run r13. Within a group the bits of different
+the top's abstract LEF of run r13 and again on that of r15, which gives
+the same figures. Within a group the bits of different
 ports are interleaved, and the LEF gives the place of every bit.
 
 =======  =====  ==================================================  =====  ========================
@@ -84,7 +86,8 @@ north    M5     ``n_*``                                             280    x = 2
 west     M4     ``w_*``, ``scan_en``, ``test_mode``, ``scan_*``     74     y = 122.748 to 147.132
 =======  =====  ==================================================  =====  ========================
 
-The single-bit control pins are listed below with their centres (run r13).
+The single-bit control pins are listed below with their centres (runs r13
+and r15).
 
 ================  =====  =====  ========================
 Pin               Edge   Layer  Centre (um)
@@ -122,43 +125,44 @@ south centre to every slice clock pin and to the top registers, and
 Every port budget counts from the mean clock arrival at the block's port
 registers, so the controller front end (south) and the link agent (north)
 must balance their own clocks to that arrival. The mean arrivals and the
-port register farthest from them are given below, each the midpoint of the
-early and late arrival, from the sign-off run of r13. The 215 port registers of ``clk`` and the 36 of ``w_ring_clk`` are
-all within these spreads.
+distance of the port register farthest from them are given below, from the
+clock check of the top's sign-off run of r15. The 216 port registers of
+``clk`` and the 36 of ``w_ring_clk`` are all within these spreads.
 
 =======  ===================  =============================  ============================
 Corner   ``clk`` mean (ps)    ``clk`` farthest from mean     ``w_ring_clk`` mean, farthest
 =======  ===================  =============================  ============================
-SS       406.2                13.5 ps                        156.7 ps, 1.7 ps
-TT       305.3                14.1 ps                        113.2 ps, 2.9 ps
-FF       248.0                14.6 ps                        89.6 ps, 3.7 ps
+SS       401.5                13.3 ps                        147.0 ps, 2.1 ps
+TT       301.9                10.7 ps                        106.5 ps, 1.9 ps
+FF       245.5                9.1 ps                         84.2 ps, 2.7 ps
 =======  ===================  =============================  ============================
 
 4.3 Insertion delay at every sink
 ---------------------------------
 
 Across both levels the clock arrives at every sink between the figures
-below, at SS with the 5% derate, from the flat analysis of run r13. The
-slices of the west half of the top's tree are clocked 44 to 56 ps after
-those of the east half, because the two halves of the H-tree spine were
-routed on different layers. The block's skew is therefore 157.4 ps against
-100 ps, and this is open.
+below, at SS with the 5% derate, from the flat analysis of run r15
+(``make clock_flat`` and the clock-balance stage's last measurement). The
+block's insertion delay is 447.4 ps against 590 ps and its skew 93.0 ps
+against 100 ps.
 
 ========================  ===================  ================
 Sinks                     Earliest early (ps)  Latest late (ps)
 ========================  ===================  ================
-top registers             360.2                449.9
-slices 2, 3, 6, 7 (east)  367.8                460.7
-slices 0, 4 (west)        409.8                507.9
-slices 1, 5 (west)        420.8                517.6
+top registers             354.8                446.6
+slices 0, 1, 5            354.3                442.8
+slices 2, 6               354.8                443.4
+slice 4                   356.7                445.5
+slices 3, 7               357.9                447.4
 ========================  ===================  ================
 
 Inside one slice the mean arrival is 236.8 ps at SS, 171.4 ps at TT and
-134.7 ps at FF from the slice's ``clk`` pin, with a skew of 30.7 ps (run
-r12). The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
-top's Liberty model must not be used for balancing. At SS they give 370.7
-ps and 234.1 ps for a rising edge, the maximum below the minimum (hand-off
-of run r13).
+134.7 ps at FF from the slice's ``clk`` pin, with a skew of 30.7 ps (the
+slice's sign-off runs of r12 and r15). The ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the top's Liberty model must not be used
+for balancing. At SS they give 161.0 ps and 415.8 ps for a rising edge
+(hand-off of run r15; in r13 the maximum lay below the minimum), while the
+registers' arrivals are those of sections 4.2 and 4.3.
 
 5 Port budgets
 ==============
@@ -179,9 +183,9 @@ chain 16                                    4,000 ps     4,000 ps      4,000 ps
 
 The resets are bounded to one core period (1,111 ps) in functional mode and
 to 4,000 ps in shift, measured from the pin without clock latency and
-without a hold check. Every minimum delay is 0. In run r13 the top meets
-setup at SS by +7.0 ps and misses hold at FF by 1.5 ps at ``scan_in[1]``
-(2 endpoints, both modes), which is open.
+without a hold check. Every minimum delay is 0. In the sign-off run of r15
+the top meets setup at SS by +80.5 ps and hold at FF by +9.2 ps in both
+modes.
 
 The slice's SDC carries the per-slice budgets of the bus plan, section 4,
 which are 400 ps on every input and 450 ps on every output, and 444 ps on
@@ -223,7 +227,7 @@ credits, so the link agent must never be reset without ``rst_n``.
 --------
 
 The block has one supply, VDD and VSS, and no power domains. The top's
-straps are listed below (``flow/top/pdn.tcl``, run r13).
+straps are listed below (``flow/top/pdn.tcl``, runs r13 to r15).
 
 =====  ==========  ==========  ==========  ================================
 Layer  Direction   Width (um)  Pitch (um)  Use
@@ -257,13 +261,13 @@ the specification gives in section 7. The results are the sign-off runs'.
 ===============  ==========  ===============  ===============  =====
 Level            Share       VDD              VSS              Run
 ===============  ==========  ===============  ===============  =====
-``sf_slice``     1.0%        0.43% (3.0 mV)   0.51% (3.6 mV)   r12
-``sf_top``       2.0%        1.51% (10.5 mV)  1.56% (10.9 mV)  r13
+``sf_slice``     1.0%        0.43% (3.0 mV)   0.51% (3.6 mV)   r12, r15
+``sf_top``       2.0%        1.51% (10.5 mV)  1.56% (10.9 mV)  r15
 ===============  ==========  ===============  ===============  =====
 
 The top's figure is measured from the feed points of section 7.2. The
 timing models carry no power data. Power at TT on the ``workload`` run is
-20.46 mW for ``sf_slice`` (r12) and 168.6 mW for ``sf_top`` (r13).
+20.46 mW for ``sf_slice`` (r12, r15) and 168.5 mW for ``sf_top`` (r15).
 
 8 Scan
 ======
@@ -275,21 +279,22 @@ both clocks run at the shift period of section 4.1. With ``scan_en`` at 1
 the clock gates are open.
 Only shift is constrained, and no capture mode has an SDC.
 
-The chains of run r13 are given below. A chain with an odd count of
+The chains of run r15 are given below. A chain with an odd count of
 inverting stages delivers the complement of the data shifted in.
 
 =======  =================================  ==============  =====  ==========
 Chain    Ports                              Clock           Flops  Inversions
 =======  =================================  ==============  =====  ==========
-0        ``scan_in[0]``, ``scan_out[0]``    ``clk``         2,366  even
-1 to 15  ``scan_in[n]``, ``scan_out[n]``    ``clk``         2,365  odd
-16       ``scan_in[16]``, ``scan_out[16]``  ``w_ring_clk``  176    even
+0 to 14  ``scan_in[n]``, ``scan_out[n]``    ``clk``         2,365  odd
+15       ``scan_in[15]``, ``scan_out[15]``  ``clk``         2,364  even
+16       ``scan_in[16]``, ``scan_out[16]``  ``w_ring_clk``  174    even
 =======  =================================  ==============  =====  ==========
 
 Each slice has four chains of 1,062, 1,061, 1,061 and 1,061 flops (run
-r12). The synchronizer flops are not scanned, except the second stages of
-the four data synchronizers. ``make scan_shift`` flushed every chain of
-both levels in runs r12 and r13.
+r12). The slice has no synchronizer. The top's 12 synchronizer flops are
+not scanned (``make check_floorplan_top``, r15). ``make
+scan_shift`` flushed every chain of both levels in run r15, 38,013 scan
+flops in all.
 
 9 Register ring
 ===============
@@ -353,7 +358,5 @@ The views leave out or estimate the following.
   must refer the delays to the arrivals of section 4.2.
 - The netlist with supply pins contains the fillers and tap cells, as the
   level's own netlist does without supply pins.
-- The top is not signed off. Its sign-off run of r13 ended SIGNOFF OPEN
-  on the hold miss of section 5, and the flat skew of section 4.3 and flat
-  hold misses at FF of up to 4.6 ps into slices 1 and 5 are open. The
-  slice's run of r12 ended SIGNOFF PASS.
+- Both levels are signed off in run r15 (SIGNOFF PASS at each); see the
+  manifest for each level's verdict and report.

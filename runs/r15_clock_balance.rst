@@ -166,3 +166,49 @@ into ``u_port_south.lreq_pin_data[4]``'s scan input), the same in shift
 with setup +456.2 ps; worst slew 293.9 ps (SS); IR drop VDD 1.51%, VSS
 1.56%; the deck clean on the 281 of 1,404 windows that it sampled; the
 clock check's port skew 13.3 ps at SS against 55.6 ps.
+
+The top's full run, repeated alone after the record (``signoff run
+signoff/sf_top.toml --out build/signoff/sf_top -j 8``, 65 minutes beside
+the CI run), ended:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with the same figures as the first run. The summary drawn again from the
+logs (``scripts/signoff_summary.sh summary``):
+
+::
+
+    signoff sf_slice       SIGNOFF PASS   29 passed
+    signoff sf_top         SIGNOFF PASS   30 passed
+    check_floorplan        PASS           22 of 22 rules
+    check_floorplan_top    PASS           3 of 3 rules
+    scan_shift_slice       PASS           4 of 4 chains
+    scan_shift_top         PASS           17 of 17 chains
+    reset_x                PASS           no control output X in 3333 ns after both resets
+    slvt_share             PASS           sf_slice 10.48%, sf_top 7.04%, whole 10.10%
+    clock_flat             PASS           insertion 447.4 ps (limit 590.0), skew 93.0 ps (limit 100.0)
+    flat_timing_func_SS    PASS           setup +64.9 ps, hold +28.8 ps
+    flat_timing_func_FF    PASS           hold +9.2 ps
+    flat_timing_shift_SS   PASS           setup +815.4 ps, hold +37.3 ps
+    flat_timing_shift_FF   PASS           hold +13.5 ps
+    verdict: PASS, 13 of 13 passed
+
+Both levels are signed off, and every own check passes. This was not one
+``make signoff`` from a clean checkout: the stages before routing come
+from r14's build, and the top's run was repeated after its record was
+renewed.
+
+Hand-off
+========
+
+``make -j4 handoff THREADS=8`` then built the views from these databases
+and sign-off reports in 1 minute 41 seconds. Its own check passed 38
+items, and the manifest gives SIGNOFF PASS for both levels, at commit
+671240a with only documents changed beside it. The top's Liberty model at
+SS gives its ``clk`` pin a minimum clock tree path of 161.0 ps and a
+maximum of 415.8 ps (rising edge); the top's abstract LEF gives the same
+outline and pin places as r13's. ``doc/integration.rst`` now takes its
+figures from this run where it measured them.

@@ -9,7 +9,7 @@ for ownership, with the grant held until every bypassed read to the region
 has completed. The block is built in ASAP7 at 0.9 GHz as eight identical
 hardened slices (`sf_slice`) under a shared top (`sf_top`).
 
-![Routed slice](runs/sf_slice_routed.png)
+![Routed block: eight slices about the spine, r15](runs/sf_top_routed.png)
 
 Both levels are signed off (r15): the slice's and the top's full sign-off
 runs in both modes end SIGNOFF PASS, and every one of the project's own
@@ -58,7 +58,7 @@ FF for hold.
 | Static IR drop, top, at the bump feed points | 2.0% | VDD 1.51%, VSS 1.56% (five points a strap under each bump) | r15 |
 | Insertion delay, skew, flat | 590 ps, 100 ps | 447.4 ps, 93.0 ps (r14: 475.2 ps, 134.1 ps) | r15 |
 | Flat timing, both levels | 0 ps | func setup +64.9 ps (SS), hold +28.8 ps (SS), +9.2 ps (FF); shift setup +815.4 ps, hold +37.3 ps (SS), +13.5 ps (FF) | r15 |
-| Sign-off | SIGNOFF PASS | slice PASS, 28 passed; top FAIL, 28 passed, slack failed only on its stale pending hold row, and passed when run alone after the row was removed (`--only slack`) | r14 |
+| Sign-off | SIGNOFF PASS | slice PASS, 29 passed; top PASS, 30 passed (its first run in `make signoff` failed only its record check, before the record was renewed); own checks 11 of 11 | r15 |
 
 The block is smaller than the planned 179,000 cells: even at the largest
 accepted tracker depth of 48 the slice synthesizes to 14,837 cells. No
@@ -113,7 +113,9 @@ logic was added to reach a size.
   -j3 signoff` now judges the slice while the top is built.
 - The levels' floorplan, placement and clock tree scripts still repeat
   each other in parts (the scan swap, timing repair and reports), as do
-  the two scan stitchers' checks.
+  the two scan stitchers' checks, and the clock-balance stage's arrival
+  procedure repeats that of `scripts/clock_report.tcl` (12 lines); moving
+  it into a shared file would change the stage's key after the r15 run.
 - Four mutant survivors are argued unreachable in `doc/verification.rst`
   section 8. The bench is not readable by Icarus, so the four-state reset
   check runs on netlists.
