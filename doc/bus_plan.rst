@@ -130,20 +130,20 @@ at FF misses by up to 4.6 ps on four paths from top registers into slices
 The slice's ports as built are listed below by group, 188 signal pins in
 all besides the clock and the supplies.
 
-==================  ===============================================  ====
-Group               Ports                                            Pins
-==================  ===============================================  ====
-local request       ``s_lreq_valid``, ``s_lreq_data``, credit        42
-completion          ``s_bcmp_valid``, ``s_bcmp_data``, credit        8
-decision            ``s_dec_valid``, ``s_dec_data``, credit          15
-remote request      ``n_rreq_valid``, ``n_rreq_data``, credit        47
-probe               ``n_snp_valid``, ``n_snp_data``, credit          38
-probe response      ``n_prsp_valid``, ``n_prsp_data``, credit        6
-grant               ``n_gnt_valid``, ``n_gnt_data``, credit, release 16
-control, status     ``rst_n``, ``cfg_*``, ``stat_*``                 6
-test                ``scan_en``, ``test_mode``, ``scan_in``,         10
+==================  ===================================================  ====
+Group               Ports                                                Pins
+==================  ===================================================  ====
+local request       ``s_lreq_valid``, ``s_lreq_data``, credit            42
+completion          ``s_bcmp_valid``, ``s_bcmp_data``, credit            8
+decision            ``s_dec_valid``, ``s_dec_data``, credit              15
+remote request      ``n_rreq_valid``, ``n_rreq_data``, credit            47
+probe               ``n_snp_valid``, ``n_snp_data``, credit              38
+probe response      ``n_prsp_valid``, ``n_prsp_data``, credit            6
+grant               ``n_gnt_valid``, ``n_gnt_data``, credit, release     16
+control, status     ``rst_n``, ``cfg_*``, ``stat_*``                     6
+test                ``scan_en``, ``test_mode``, ``scan_in``,             10
                     ``scan_out``
-==================  ===============================================  ====
+==================  ===================================================  ====
 
 5 Latency
 =========

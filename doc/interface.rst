@@ -2,9 +2,9 @@
 .. interface.rst : ports, messages, registers and ordering rules
 .. ============================================================================
 
-=====================
+=======================
 Sphalerite-SF interface
-=====================
+=======================
 
 1 Overview
 ==========
@@ -78,14 +78,15 @@ Port                   Dir     Width  Clock       Function
 The budgets below are the specification's. Delays count from the mean
 arrival of the clock at the port registers.
 
-==============================  ===========  ============
-Ports                           Input delay  Output delay
-==============================  ===========  ============
-``s_*`` (south edge)            444 ps       444 ps
-``n_*`` (north edge)            611 ps       555 ps
-``w_*`` (west edge, ring)       5 ns         5 ns
-``scan_*``, ``test_mode``       40% of the shift period
-==============================  ===========  ============
+==============================  =================  =================
+Ports                           Input delay        Output delay
+==============================  =================  =================
+``s_*`` (south edge)            444 ps             444 ps
+``n_*`` (north edge)            611 ps             555 ps
+``w_*`` (west edge, ring)       5 ns               5 ns
+``scan_*``, ``test_mode``       40% of the shift   40% of the shift
+                                period             period
+==============================  =================  =================
 
 3 Messages
 ==========

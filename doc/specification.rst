@@ -2,9 +2,9 @@
 .. specification.rst : function, pipeline, floorplan and clocking
 .. ============================================================================
 
-=========================
+===========================
 Sphalerite-SF specification
-=========================
+===========================
 
 1 Function
 ==========
@@ -117,16 +117,16 @@ their probe entry the same way.
 
 The slot costs of each kind of work are given below.
 
-==================================  =====
-Work                                Slots
-==================================  =====
-local request                       1
-remote request, region not recorded 1
-remote request, region recorded     2
-install                             2
-install skipped                     1
-reset walk, per set                 1
-==================================  =====
+====================================  =====
+Work                                  Slots
+====================================  =====
+local request                         1
+remote request, region not recorded   1
+remote request, region recorded       2
+install                               2
+install skipped                       1
+reset walk, per set                   1
+====================================  =====
 
 The pseudo-LRU tree is written only by installs, which write the set anyway.
 A hit therefore costs one slot.

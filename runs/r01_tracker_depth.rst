@@ -2,9 +2,9 @@
 .. r01_tracker_depth.rst : first synthesis and the tracker depth
 .. ============================================================================
 
-=====================================
+=======================================
 Run r01: first synthesis, tracker depth
-=====================================
+=======================================
 
 The slice was synthesized at full size with ``flow/synth.tcl`` (Yosys, ASAP7
 SS libraries, LVT flops, macros as black boxes), first at the planned tracker

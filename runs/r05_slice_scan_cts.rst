@@ -2,9 +2,9 @@
 .. r05_slice_scan_cts.rst : slice scan chains and clock tree
 .. ============================================================================
 
-====================================
+=========================================
 Run r05: slice scan chains and clock tree
-====================================
+=========================================
 
 The slice's 4,245 scan flops were stitched into four chains by placement,
 after global placement, and the clock tree was built with the SRAM clock

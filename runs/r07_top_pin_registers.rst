@@ -2,9 +2,9 @@
 .. r07_top_pin_registers.rst : top pin registers held under their pins
 .. ============================================================================
 
-=======================================
+=========================================
 Run r07: top pin registers under the pins
-=======================================
+=========================================
 
 In r04 the registers of the south and north pins were fixed in their edge
 strips before global placement, and only the flops on the ports' own nets

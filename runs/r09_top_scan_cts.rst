@@ -85,12 +85,12 @@ Most of the first pass's violations were end-of-line keep-outs, shorts and
 spacing faults on M2 and M3. Where they lay was not examined. The stage's
 global-route timing, after its repair, was as follows (ps).
 
-======  =====  ======
-Corner  Setup  Hold
-======  =====  ======
-SS      +76.1  +10.6
-FF      +431.5 +9.9
-======  =====  ======
+======  =======  ======
+Corner  Setup    Hold
+======  =======  ======
+SS      +76.1    +10.6
+FF      +431.5   +9.9
+======  =======  ======
 
 The final stage then filled the rows, extracted the parasitics and timed
 each mode on them, with the slices by their Liberty views, and the GDS was

@@ -112,14 +112,14 @@ The same dump on r09's top netlist and parasitics with this slice's final
 netlist and parasitics read for each copy (the top's tree was balanced to
 the r08 slice, so the block figure is not the next build's):
 
-=============================================  ==========  ==============
-Figure (ps, SS)                                r09 slice   r11 slice
-=============================================  ==========  ==============
-slice register spread, nominal, one copy       46.1        33.6
-earliest early to latest late, one copy, OCV   103.7-104.4 94.6-95.3
-latest late arrival in the block, OCV          466.6       478.5
-flat skew of the block, OCV                    122.9       139.9
-=============================================  ==========  ==============
+=============================================  ============  ==============
+Figure (ps, SS)                                r09 slice     r11 slice
+=============================================  ============  ==============
+slice register spread, nominal, one copy       46.1          33.6
+earliest early to latest late, one copy, OCV   103.7-104.4   94.6-95.3
+latest late arrival in the block, OCV          466.6         478.5
+flat skew of the block, OCV                    122.9         139.9
+=============================================  ============  ==============
 
 Each copy alone now stays within the limit. The block misses it because
 the top's registers, whose earliest early arrival is 343.7 ps, were placed

@@ -2,9 +2,9 @@
 .. r12_slice_signoff.rst : third slice routing and its sign-off run
 .. ============================================================================
 
-===============================================
+================================================
 Run r12: slice routed a third time, SIGNOFF PASS
-===============================================
+================================================
 
 What ran
 ========

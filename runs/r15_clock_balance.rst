@@ -98,15 +98,15 @@ Flat clock
 
 By group, from the stage's last measurement:
 
-==============  ==============  ===========  ======
-Group           Earliest early  Latest late  Span
-==============  ==============  ===========  ======
+==============  ==============  ============  ======
+Group           Earliest early  Latest late   Span
+==============  ==============  ============  ======
 slices 0, 1, 5  354.3 to 354.4  442.7, 442.8  88.4
-slices 2, 6     354.8           443.4        88.6
-slice 4         356.7           445.5        88.8
+slices 2, 6     354.8           443.4         88.6
+slice 4         356.7           445.5         88.8
 slices 3, 7     357.9, 358.2    447.0, 447.4  89.1
-top registers   354.8           446.6        91.8
-==============  ==============  ===========  ======
+top registers   354.8           446.6         91.8
+==============  ==============  ============  ======
 
 The skew is now bound by the groups' own spans: one slice's sinks span
 about 89 ps under the derate, from its lookup tags to its gated
@@ -114,6 +114,24 @@ recall-queue flops, and the top's registers 91.8 ps. The specification's
 section 6 now states the skew budget by these groups, with the reason
 that the first split (20 ps inside a slice) was not met. Closing with
 more margin would need the slice's tree rebuilt around its gated flops.
+
+Before and after
+================
+
+======================================  ====================  ==========================
+Figure                                  r14                   r15
+======================================  ====================  ==========================
+flat skew, SS with 5% OCV               134.1 ps              93.0 ps
+flat insertion delay                    475.2 ps              447.4 ps
+top clock buffers by flavour            784 LVT, 1 SLVT       771 LVT, 5 RVT, 9 SLVT
+top setup, sign-off, SS                 +32.6 ps              +80.5 ps
+top hold, sign-off, FF                  +3.3 ps               +9.2 ps
+flat setup, func SS                     +38.8 ps              +64.9 ps
+flat hold, func FF                      +8.0 ps               +9.2 ps
+flat hold, shift FF                     +13.5 ps              +13.5 ps
+SLVT share, top and whole block         6.99%, 10.10%         7.04%, 10.10%
+top cells, routed                       18,458                18,458
+======================================  ====================  ==========================
 
 make signoff
 ============
