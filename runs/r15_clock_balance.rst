@@ -230,3 +230,14 @@ SS gives its ``clk`` pin a minimum clock tree path of 161.0 ps and a
 maximum of 415.8 ps (rising edge); the top's abstract LEF gives the same
 outline and pin places as r13's. ``doc/integration.rst`` now takes its
 figures from this run where it measured them.
+
+Rebuilt from a clean checkout
+=============================
+
+To see that the stages repeat exactly from committed files, a clean clone
+of commit 0c410ba with an empty build folder ran ``make slice_cts
+THREADS=8`` (8 minutes 16 seconds). Its stage keys equal those of the
+build that r12 to r15 used, and ``1_synth.v``, ``2_floorplan.odb``,
+``3_pdn.odb``, ``4_place.odb``, ``4_cts.odb``, the scan order and chain
+files and the tree stage's summary are byte for byte the same. Routing
+and the later stages were not rebuilt this way.
