@@ -107,7 +107,9 @@ logic was added to reach a size.
   passed, while the top's run failed only its record check, since its
   setup slack had moved from r14's recorded +32.6 ps to +80.5 ps. The
   top's slack figures were recorded again (`--only slack --record`) and
-  its full run repeated (see the record). Building both levels from
+  its full run repeated (see the record). The slice's stages through its
+  clock tree, rebuilt from a clean checkout, came out byte for byte the
+  same (r15). Building both levels from
   nothing takes about 5 hours on this machine and the sign-off runs
   about 1.5 more, so the release run needs a session of its own; `make
   -j3 signoff` now judges the slice while the top is built.
