@@ -26,7 +26,9 @@ run_level() {
   mkdir -p "$folder"
   rm -f "$folder/$name.log" "$folder/$name.rc"
   echo "== signoff $name"
-  signoff run "signoff/$name.toml" --out "$folder/$name" -j "${THREADS:-8}" > "$folder/$name.log" 2>&1
+  # SIGNOFF_FLAGS adds flags to each level's run: --release for the release run.
+  # shellcheck disable=SC2086
+  signoff run "signoff/$name.toml" --out "$folder/$name" -j "${THREADS:-8}" ${SIGNOFF_FLAGS:-} > "$folder/$name.log" 2>&1
   echo $? > "$folder/$name.rc"
   echo "   $(judge_run "$name" "$folder" | tr '\t' ' ')"
 }

@@ -166,7 +166,9 @@ with `make -j3 signoff` the slice's run goes on while the top is built. It
 keeps going past a failure,
 writes each log under `build/signoff/` and `build/signoff/own/`, prints
 one summary (also in `build/signoff/summary.txt`) and fails unless both
-runs say SIGNOFF PASS and every own check passes. `make handoff` writes the
+runs say SIGNOFF PASS and every own check passes; `SIGNOFF_FLAGS=--release`
+in its environment gives both runs the sign-off command's release bars,
+under which nothing may be open. `make handoff` writes the
 integration views of both levels into `build/handoff/` with a manifest
 that its own check reads (`doc/integration.rst`). Stages run at `THREADS`
 (8) threads and the top's routing at `TOP_ROUTE_THREADS` (14); a stage
