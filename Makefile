@@ -254,19 +254,21 @@ ci:
 # -----------------------------------------------------------------------------
 # Each level is judged once it is built, the slice before the top, whose
 # check of levels reads the slice's run, and each run covers both modes.
-# With make -j the slice's run goes on while the top is built. The own
-# checks follow both runs even when a run is open or failed, each with its
-# log under $(BUILD)/signoff/own, and the summary fails the target unless
-# both runs say SIGNOFF PASS and every own check passes. The recipes name
+# With make -j the slice's run goes on while the top is built, and the own
+# checks, which read only the built databases, go on while the top's run
+# does. They run even when a run is open or failed, each with its log
+# under $(BUILD)/signoff/own, and the summary, which waits for both runs
+# and the checks, fails the target unless both runs say SIGNOFF PASS and
+# every own check passes. The recipes name
 # no $(MAKE), which 'make -n' would run, so a dry run starts no sign-off.
 .PHONY: signoff signoff_sf_slice signoff_sf_top signoff_checks
 signoff_sf_slice: slice
 	@BUILD=$(BUILD) scripts/signoff_summary.sh level sf_slice
 signoff_sf_top: top_gds top_routed_picture signoff_sf_slice
 	@BUILD=$(BUILD) scripts/signoff_summary.sh level sf_top
-signoff_checks: signoff_sf_slice signoff_sf_top
+signoff_checks: top_gds top_routed_picture slice
 	@BUILD=$(BUILD) scripts/signoff_summary.sh checks
-signoff: signoff_checks
+signoff: signoff_sf_slice signoff_sf_top signoff_checks
 	BUILD=$(BUILD) scripts/signoff_summary.sh summary
 
 # -----------------------------------------------------------------------------

@@ -160,9 +160,10 @@ of their inputs, so an unchanged stage is not run again. `make bench` runs
 the twelve bench runs alone, and `make model` runs the protocol models.
 `make signoff` builds both levels to GDS, runs the full sign-off of the
 slice as soon as the slice is built and then of the top, each in both
-modes, and then the project's own checks (floorplan of both levels, scan
-shift, reset, SLVT share, flat clock and the four flat timing sessions);
-with `make -j3 signoff` the slice's run goes on while the top is built. It
+modes, and the project's own checks (floorplan of both levels, scan
+shift, reset, SLVT share, flat clock and the four flat timing sessions)
+once both levels are built; with `make -j3 signoff` the slice's run goes
+on while the top is built, and the own checks while the top's run does. It
 keeps going past a failure,
 writes each log under `build/signoff/` and `build/signoff/own/`, prints
 one summary (also in `build/signoff/summary.txt`) and fails unless both
