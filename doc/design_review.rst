@@ -208,8 +208,10 @@ plan's findings.
        flavours, which moves no wire: 13 swaps, skew 93.0 ps, insertion
        447.4 ps. The skew budget of the specification's section 6 is now
        split by groups of sinks, since one slice's sinks span about 89 ps
-       under the derate.
-     - r15; ``make clock_flat``
+       under the derate. In the release run r16, built from an empty
+       folder, the stage measured 133.3 ps before its swaps and 94.2 ps
+       after, insertion 452.7 ps.
+     - r15, r16; ``make clock_flat``
    * - C2
      - Hold at FF missed by 1.5 ps at the top (``scan_in[1]`` into
        ``g_slice[0]``, r13) and by up to 4.6 ps in flat timing into the
@@ -218,8 +220,9 @@ plan's findings.
      - The H-tree fix of C1. The top holds by 3.3 ps at FF in sign-off and
        flat timing by 8.0 ps (r14), without the top's ECO stage. After the
        clock-balance stage of C1 the top holds by 9.2 ps at FF in
-       sign-off (r15).
-     - r14, r15; ``make flat_timing``; the sign-off run's slack check
+       sign-off (r15) and by 8.8 ps in the release run (r16), flat timing
+       by 8.8 ps.
+     - r14, r15, r16; ``make flat_timing``; the sign-off run's slack check
    * - C3
      - The top's tree stage inserted 5,124 hold buffers with 20 ps of hold
        kept (r13), 4,447 of them on scan hops: the chains were stitched

@@ -45,10 +45,11 @@ folder that the check fails on an empty view, a changed checksum, a
 database of another run, a GDS that the sign-off run did not judge, a
 missing view and a manifest that can't be read.
 
-Every figure below names its run. The hand-off is built from run r15,
-whose slice is that of r12 with the ECO stage of r14 and whose top is that
-of r14 with the clock-balance stage of r15. Figures that r15 did not
-measure again keep the run that measured them.
+Every figure below names its run. The hand-off is built from the release
+run r16, which built both levels from commit 70f827e in a clean checkout
+with an empty build folder, signed both off and then ran ``make
+handoff`` (release 1.0, tag ``v1.0``). Figures that r16 did not measure
+again keep the run that measured them.
 
 2 Outline
 =========
@@ -60,8 +61,8 @@ specification, section 5.3, and the bus plan, section 1.
 ============  ===================  ============  =============================  =====
 Level         Outline              Signals       Supply rails and straps        Run
 ============  ===================  ============  =============================  =====
-``sf_top``    537.84 x 254.34 um   M2 to M7      M1, M2, M7, M8, M9             r13, r15
-``sf_slice``  122.418 x 97.200 um  M2 to M6      M1, M2, M5, M6                 r12, r15
+``sf_top``    537.84 x 254.34 um   M2 to M7      M1, M2, M7, M8, M9             r13, r16
+``sf_slice``  122.418 x 97.200 um  M2 to M6      M1, M2, M5, M6                 r12, r16
 ============  ===================  ============  =============================  =====
 
 The top's abstract blocks M1 to M7 over the whole outline, and leaves M8
@@ -126,42 +127,42 @@ Every port budget counts from the mean clock arrival at the block's port
 registers, so the controller front end (south) and the link agent (north)
 must balance their own clocks to that arrival. The mean arrivals and the
 distance of the port register farthest from them are given below, from the
-clock check of the top's sign-off run of r15. The 216 port registers of
+clock check of the top's sign-off run of r16. The 216 port registers of
 ``clk`` and the 36 of ``w_ring_clk`` are all within these spreads.
 
 =======  ===================  =============================  ============================
 Corner   ``clk`` mean (ps)    ``clk`` farthest from mean     ``w_ring_clk`` mean, farthest
 =======  ===================  =============================  ============================
-SS       401.5                13.3 ps                        147.0 ps, 2.1 ps
-TT       301.9                10.7 ps                        106.5 ps, 1.9 ps
-FF       245.5                9.1 ps                         84.2 ps, 2.7 ps
+SS       401.2                11.9 ps                        147.0 ps, 2.1 ps
+TT       300.9                9.9 ps                         106.5 ps, 1.9 ps
+FF       244.3                8.8 ps                         84.2 ps, 2.7 ps
 =======  ===================  =============================  ============================
 
 4.3 Insertion delay at every sink
 ---------------------------------
 
 Across both levels the clock arrives at every sink between the figures
-below, at SS with the 5% derate, from the flat analysis of run r15
+below, at SS with the 5% derate, from the flat analysis of run r16
 (``make clock_flat`` and the clock-balance stage's last measurement). The
-block's insertion delay is 447.4 ps against 590 ps and its skew 93.0 ps
+block's insertion delay is 452.7 ps against 590 ps and its skew 94.2 ps
 against 100 ps.
 
 ========================  ===================  ================
 Sinks                     Earliest early (ps)  Latest late (ps)
 ========================  ===================  ================
-top registers             354.8                446.6
-slices 0, 1, 5            354.3                442.8
-slices 2, 6               354.8                443.4
-slice 4                   356.7                445.5
-slices 3, 7               357.9                447.4
+top registers             360.5                447.9
+slices 3, 7               358.6                448.5
+slices 2, 6               360.2                450.0
+slices 0, 1, 5            360.8                450.0
+slice 4                   363.2                452.7
 ========================  ===================  ================
 
 Inside one slice the mean arrival is 236.8 ps at SS, 171.4 ps at TT and
 134.7 ps at FF from the slice's ``clk`` pin, with a skew of 30.7 ps (the
-slice's sign-off runs of r12 and r15). The ``min_clock_tree_path`` and
+slice's sign-off runs of r12, r15 and r16). The ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the top's Liberty model must not be used
-for balancing. At SS they give 161.0 ps and 415.8 ps for a rising edge
-(hand-off of run r15; in r13 the maximum lay below the minimum), while the
+for balancing. At SS they give 165.3 ps and 417.1 ps for a rising edge
+(hand-off of run r16; in r13 the maximum lay below the minimum), while the
 registers' arrivals are those of sections 4.2 and 4.3.
 
 5 Port budgets
@@ -183,8 +184,8 @@ chain 16                                    4,000 ps     4,000 ps      4,000 ps
 
 The resets are bounded to one core period (1,111 ps) in functional mode and
 to 4,000 ps in shift, measured from the pin without clock latency and
-without a hold check. Every minimum delay is 0. In the sign-off run of r15
-the top meets setup at SS by +80.5 ps and hold at FF by +9.2 ps in both
+without a hold check. Every minimum delay is 0. In the sign-off run of r16
+the top meets setup at SS by +69.5 ps and hold at FF by +8.8 ps in both
 modes.
 
 The slice's SDC carries the per-slice budgets of the bus plan, section 4,
@@ -227,7 +228,7 @@ credits, so the link agent must never be reset without ``rst_n``.
 --------
 
 The block has one supply, VDD and VSS, and no power domains. The top's
-straps are listed below (``flow/top/pdn.tcl``, runs r13 to r15).
+straps are listed below (``flow/top/pdn.tcl``, runs r13 to r16).
 
 =====  ==========  ==========  ==========  ================================
 Layer  Direction   Width (um)  Pitch (um)  Use
@@ -261,13 +262,13 @@ the specification gives in section 7. The results are the sign-off runs'.
 ===============  ==========  ===============  ===============  =====
 Level            Share       VDD              VSS              Run
 ===============  ==========  ===============  ===============  =====
-``sf_slice``     1.0%        0.43% (3.0 mV)   0.51% (3.6 mV)   r12, r15
-``sf_top``       2.0%        1.51% (10.5 mV)  1.56% (10.9 mV)  r15
+``sf_slice``     1.0%        0.43% (3.0 mV)   0.51% (3.6 mV)   r12, r16
+``sf_top``       2.0%        1.51% (10.5 mV)  1.56% (10.9 mV)  r16
 ===============  ==========  ===============  ===============  =====
 
 The top's figure is measured from the feed points of section 7.2. The
 timing models carry no power data. Power at TT on the ``workload`` run is
-20.46 mW for ``sf_slice`` (r12, r15) and 168.5 mW for ``sf_top`` (r15).
+20.46 mW for ``sf_slice`` (r12, r16) and 168.5 mW for ``sf_top`` (r16).
 
 8 Scan
 ======
@@ -279,7 +280,7 @@ both clocks run at the shift period of section 4.1. With ``scan_en`` at 1
 the clock gates are open.
 Only shift is constrained, and no capture mode has an SDC.
 
-The chains of run r15 are given below. A chain with an odd count of
+The chains of run r16 are given below. A chain with an odd count of
 inverting stages delivers the complement of the data shifted in.
 
 =======  =================================  ==============  =====  ==========
@@ -292,8 +293,8 @@ Chain    Ports                              Clock           Flops  Inversions
 
 Each slice has four chains of 1,062, 1,061, 1,061 and 1,061 flops (run
 r12). The slice has no synchronizer. The top's 12 synchronizer flops are
-not scanned (``make check_floorplan_top``, r15). ``make
-scan_shift`` flushed every chain of both levels in run r15, 38,013 scan
+not scanned (``make check_floorplan_top``, r16). ``make
+scan_shift`` flushed every chain of both levels in run r16, 38,013 scan
 flops in all.
 
 9 Register ring
@@ -358,5 +359,6 @@ The views leave out or estimate the following.
   must refer the delays to the arrivals of section 4.2.
 - The netlist with supply pins contains the fillers and tap cells, as the
   level's own netlist does without supply pins.
-- Both levels are signed off in run r15 (SIGNOFF PASS at each); see the
+- Both levels are signed off in the release run r16 (SIGNOFF PASS at
+  each, under the release bars); see the
   manifest for each level's verdict and report.

@@ -32,4 +32,6 @@ r14    sf_slice    sign-off      +30.7     0        +11.4   0         0      11,
 r14    sf_top      sign-off      +32.6     0        +3.3    0         0      136,794       ``r14_closure.rst``
 r15    sf_slice    sign-off      +30.7     0        +11.4   0         0      11,899        ``r15_clock_balance.rst``
 r15    sf_top      sign-off      +80.5     0        +9.2    0         0      136,794       ``r15_clock_balance.rst``
+r16    sf_slice    sign-off      +30.7     0        +11.4   0         0      11,899        ``r16_release.rst``
+r16    sf_top      sign-off      +69.5     0        +8.8    0         0      136,794       ``r16_release.rst``
 =====  ==========  ============  ========  =======  ======  ========  =====  ============  ============================

@@ -9,17 +9,19 @@ for ownership, with the grant held until every bypassed read to the region
 has completed. The block is built in ASAP7 at 0.9 GHz as eight identical
 hardened slices (`sf_slice`) under a shared top (`sf_top`).
 
-![Routed block: eight slices about the spine, r15](runs/sf_top_routed.png)
+![Routed block: eight slices about the spine, r16](runs/sf_top_routed.png)
 
-Both levels are signed off (r15): the slice's and the top's full sign-off
-runs in both modes end SIGNOFF PASS, and every one of the project's own
-checks passes, the flat clock skew across both levels among them (93.0 ps
-against 100 ps). The top of r14 went through a new clock-balance stage
-after routing, which swapped 13 of its clock buffers between threshold
-flavours against the flat skew measured on the routed top over the
-routed slice; no wire changed. The figures come from commit 641f23d's
-flow, run stage by stage on the build of r14 (see "Open items" for what
-has not been run from a clean checkout).
+Both levels are signed off from a clean checkout (run r16, the release
+run): one `SIGNOFF_FLAGS=--release make -j3 signoff` in a fresh clone with
+an empty build folder built both levels from the RTL to GDS, and both
+levels' full sign-off runs in both modes ended SIGNOFF PASS under the
+sign-off command's release bars. Every one of the project's own checks
+passed, the flat clock skew across both levels among them (94.2 ps
+against 100 ps), and `make handoff` built the integration views from the
+same databases. Release 1.0 is the annotated tag `v1.0` on commit
+70f827e, the commit that r16 built; the commits after it change only run
+records, pictures and documents. The figures below come from r16 where
+it measured them.
 
 ## Targets and results
 
@@ -29,36 +31,36 @@ FF for hold.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Decision latency, worst slice | 10 cycles | 8 cycles | bench `latency`, r03, r08 |
-| Local requests per cycle | 0.99 | 1.000 | bench `workload`, r03, r08 |
-| Remote requests per cycle | 0.99 | 1.000 | bench `workload`, r03, r08 |
-| Mutants caught, all / control | 85% / 70% | top 28 of 30 / 20 of 20, slice 29 of 30 / 19 of 20 | r03, r08 |
-| Line and branch coverage | 90% each | slice 100% / 100%, top 98.8% / 98.6% | r08, CI |
+| Decision latency, worst slice | 10 cycles | 8 cycles | bench `latency`, r03, r08, r16 |
+| Local requests per cycle | 0.99 | 1.000 | bench `workload`, r03, r08, r16 |
+| Remote requests per cycle | 0.99 | 1.000 | bench `workload`, r03, r08, r16 |
+| Mutants caught, all / control | 85% / 70% | top 28 of 30 / 20 of 20, slice 29 of 30 / 19 of 20 | r03, r08, r16 |
+| Line and branch coverage | 90% each | slice 100% / 100%, top 98.8% / 98.6% | r08, r16, CI |
 | Slice cells, synthesized and routed | about 21,000 | 14,837 and 18,919 | r12 |
 | Top cells of its own, placed with scan | about 11,000 | 15,942 (18,458 routed) | r14 |
 | Block cells, routed top and eight routed slices | about 179,000 | 169,810 | r14 |
-| Slice setup slack, routed, func | 0 ps | +30.7 ps (SS) | r14, r15 |
-| Slice hold slack, routed | 0 ps | +11.4 ps (FF) | r14, r15 |
-| Slice router and deck violations | 0 | 0 and 0 (deck on 36 of 130 windows) | r14 |
-| Slice static IR drop | 1.0% | 0.51% | r14 |
-| Slice worst slew (sign-off) | 320 ps | 290.5 ps (SS) | r14 |
+| Slice setup slack, routed, func | 0 ps | +30.7 ps (SS) | r14, r15, r16 |
+| Slice hold slack, routed | 0 ps | +11.4 ps (FF) | r14, r15, r16 |
+| Slice router and deck violations | 0 | 0 and 0 (deck on 36 of 130 windows) | r14, r16 |
+| Slice static IR drop | 1.0% | 0.51% | r14, r16 |
+| Slice worst slew (sign-off) | 320 ps | 290.5 ps (SS) | r14, r16 |
 | Slice clock latency and skew (sign-off) | -- | 236.8 ps mean, 30.7 ps | r14 |
-| Top clock tree: slice pins, top registers | 280 ps, balanced to slice registers | tree stage estimate: 202.0 to 202.4 ps; 404.6 to 444.7 ps against 399.2 to 442.1 ps inside the slices (nominal, SS, r14); after the clock-balance stage's 13 flavour swaps the top registers' sinks run from 354.8 to 446.6 ps against the slices' 354.3 to 447.4 ps (flat, SS, 5% OCV) | r14, r15 |
-| Top hold buffers | -- | 1,283 at the tree stage and 67 at global route (r13: 5,124 and 318) | r14 |
-| SLVT share | at most 28% | slice 10.5%, routed top 7.0%, block 10.1% | r15 |
-| Scan shift | every chain | slice 4 of 4 chains, top 17 of 17 chains (routed top over the routed slice) | r15 |
-| Synchronizer flops out of the chains | all 12 | 12 plain, 0 in a chain (`make check_floorplan_top`) | r15 |
-| Four-state reset simulation | no control output unknown | PASS on the routed top over the routed slice | r15 |
-| Top routing | 0 violations | 0 after 12 passes | r14 |
-| Top deck violations | 0 | 0 (deck on 281 of 1,404 windows) | r15 |
-| Outlines | slice 11,700 to 12,000 um2, top at most 138,000 um2 | 11,899 um2 and 136,794 um2 | r15 |
-| Top timing, final stage (OpenROAD, slices by Liberty) | 0 ps | func setup +80.5 ps (SS), hold +9.2 ps (FF); shift hold +13.7 ps (FF) | r15 |
-| Top timing, sign-off, slices by Liberty | 0 ps | func setup +80.5 ps (SS), hold +29.8 ps (SS) and +9.2 ps (FF, a scan hop in `u_port_south`); shift setup +456.2 ps (SS), hold +9.2 ps (FF) | r15 |
-| Top worst slew (sign-off) | 320 ps | 293.9 ps (SS) | r15 |
-| Static IR drop, top, at the bump feed points | 2.0% | VDD 1.51%, VSS 1.56% (five points a strap under each bump) | r15 |
-| Insertion delay, skew, flat | 590 ps, 100 ps | 447.4 ps, 93.0 ps (r14: 475.2 ps, 134.1 ps) | r15 |
-| Flat timing, both levels | 0 ps | func setup +64.9 ps (SS), hold +28.8 ps (SS), +9.2 ps (FF); shift setup +815.4 ps, hold +37.3 ps (SS), +13.5 ps (FF) | r15 |
-| Sign-off | SIGNOFF PASS | slice PASS, 29 passed; top PASS, 30 passed (its first run in `make signoff` failed only its record check, before the record was renewed); own checks 11 of 11 | r15 |
+| Top clock tree: slice pins, top registers | 280 ps, balanced to slice registers | tree stage estimate: 202.0 to 202.4 ps; 404.6 to 444.7 ps against 399.2 to 442.1 ps inside the slices (nominal, SS, r14); after the clock-balance stage's flavour swaps (11 buffers in r16) the top registers' sinks run from 360.5 to 447.9 ps against the slices' 358.6 to 452.7 ps (flat, SS, 5% OCV) | r14, r16 |
+| Top hold buffers | -- | 1,283 at the tree stage and 67 at global route (r13: 5,124 and 318) | r14, r16 |
+| SLVT share | at most 28% | slice 10.5%, routed top 7.0%, block 10.1% | r16 |
+| Scan shift | every chain | slice 4 of 4 chains, top 17 of 17 chains (routed top over the routed slice) | r16 |
+| Synchronizer flops out of the chains | all 12 | 12 plain, 0 in a chain (`make check_floorplan_top`) | r16 |
+| Four-state reset simulation | no control output unknown | PASS on the routed top over the routed slice | r16 |
+| Top routing | 0 violations | 0 after 12 passes | r14, r16 |
+| Top deck violations | 0 | 0 (deck on 281 of 1,404 windows) | r16 |
+| Outlines | slice 11,700 to 12,000 um2, top at most 138,000 um2 | 11,899 um2 and 136,794 um2 | r16 |
+| Top timing, final stage (OpenROAD, slices by Liberty) | 0 ps | func setup +69.5 ps (SS), hold +8.8 ps (FF); shift hold +13.6 ps (FF) | r16 |
+| Top timing, sign-off, slices by Liberty | 0 ps | func setup +69.5 ps (SS), hold +28.8 ps (SS) and +8.8 ps (FF, a scan hop in `u_port_south`); shift setup +458.7 ps (SS), hold +8.8 ps (FF) | r16 |
+| Top worst slew (sign-off) | 320 ps | 296.5 ps (SS) | r16 |
+| Static IR drop, top, at the bump feed points | 2.0% | VDD 1.51%, VSS 1.56% (five points a strap under each bump) | r16 |
+| Insertion delay, skew, flat | 590 ps, 100 ps | 452.7 ps, 94.2 ps (r14: 475.2 ps, 134.1 ps; r15: 447.4 ps, 93.0 ps) | r16 |
+| Flat timing, both levels | 0 ps | func setup +64.9 ps (SS), hold +28.8 ps (SS), +8.8 ps (FF); shift setup +815.3 ps, hold +37.3 ps (SS), +13.5 ps (FF) | r16 |
+| Sign-off | SIGNOFF PASS | from a clean checkout under the release bars: slice PASS, 28 passed; top PASS, 29 passed (the lock check is not applicable in the clone; in the working checkout `signoff lock` gives LOCK PASS); own checks 11 of 11 | r16 |
 
 The block is smaller than the planned 179,000 cells: even at the largest
 accepted tracker depth of 48 the slice synthesizes to 14,837 cells. No
@@ -66,16 +68,18 @@ logic was added to reach a size.
 
 ## Open items
 
-- The flat clock skew closes with 7 ps to spare (93.0 ps, r15), and not
-  with more: one slice's own sinks span about 89 ps under the derate,
-  from its lookup tags to its gated recall-queue flops, and the top's
-  registers 91.8 ps. The specification's first split (20 ps nominal
-  inside a slice) was not met and was changed (section 6); more margin
-  needs the slice's tree rebuilt around its gated flops.
+- The flat clock skew closes with 5.8 ps to spare (94.2 ps, r16; 7.0 ps
+  in r15), and not with more: one slice's own sinks span 89 to 90 ps
+  under the derate, from its lookup tags to its gated recall-queue flops,
+  and the top's registers 87.5 ps (r16). The specification's first
+  split (20 ps nominal inside a slice) was not met and was changed
+  (section 6); more margin needs the slice's tree rebuilt around its
+  gated flops.
 - The clock-balance stage models each flavour swap from the kit's delay
   ratios and measures the result in sta again; round 1's model said
-  93.8 ps where sta measured 100.8 ps, and the stage applies the best
-  measured round. It uses numpy, from the machine's Python.
+  91.8 ps where sta measured 100.3 ps (r16; 93.8 and 100.8 ps in r15),
+  and the stage applies the best measured round. It uses numpy, from
+  the machine's Python.
 - The top's ECO stage cannot add a buffer: after its threshold-voltage
   swaps one hold buffer was needed, the router then routed the whole top
   again and was left with 703 M1 and M2 spacing markers that its second
@@ -83,9 +87,11 @@ logic was added to reach a size.
   therefore runs routing, then the clock-balance stage (flavour swaps
   only), then the final stage (`TOP_ROUTED=clock`, the default); the ECO
   stage is out of the top's chain, since it reads the routing stage's
-  database. After the clock balance the top holds by 9.2 ps at FF without
-  it (r15). The slice's ECO stage runs in its chain and needed swaps only.
-- 1,350 hold buffers remain at the top (r14), 709 of them on scan hops.
+  database. After the clock balance the top holds by 8.8 ps at FF without
+  it (r16). The slice's ECO stage runs in its chain and needed swaps only.
+  The closure's aim of an ECO stage in both chains is therefore met at the
+  slice only.
+- 1,350 hold buffers remain at the top (r14, r16), 709 of them on scan hops.
   After the chains were ordered by clock leaf, 757 hops still cross
   between leaves; no lockup element is used.
 - The slice's Liberty views, from which the top is built and signed off,
@@ -101,23 +107,22 @@ logic was added to reach a size.
   initial state in the same way as `sf_bypass_queue`'s did; the testbench
   switches assertions off until the core reset is released, and only
   `sf_bypass_queue` was changed.
-- `make signoff` from a clean checkout with an empty build folder has not
-  been run. In r15 it ran on the build of r14 with the new clock-balance
-  stage: the slice's run ended SIGNOFF PASS and all eleven own checks
-  passed, while the top's run failed only its record check, since its
-  setup slack had moved from r14's recorded +32.6 ps to +80.5 ps. The
-  top's slack figures were recorded again (`--only slack --record`) and
-  its full run repeated (see the record). The slice's stages through its
-  clock tree, rebuilt from a clean checkout, came out byte for byte the
-  same (r15). Building both levels from
-  nothing takes about 5 hours on this machine and the sign-off runs
-  about 1.5 more, so the release run needs a session of its own; `make
-  -j3 signoff` now judges the slice while the top is built.
+- The top's detailed routing did not repeat that of r14 in the release
+  run r16, on another machine at the same 14 threads and with no change
+  to the stage's inputs in the repository: every stage up to global route
+  gave the same figures, but the router's passes differed (6,990 against
+  6,986 violations after the first) and the routed wire by 8 um. The
+  clock-balance stage therefore started from 133.3 ps instead of 134.1 ps
+  and chose other swaps, and the top's figures moved (sign-off setup
+  +69.5 ps against +80.5 ps, flat skew 94.2 ps against 93.0 ps). The
+  slice repeated r15 in every figure that its runs print. Why the router
+  differs was not traced.
 - The levels' floorplan, placement and clock tree scripts still repeat
   each other in parts (the scan swap, timing repair and reports), as do
   the two scan stitchers' checks, and the clock-balance stage's arrival
   procedure repeats that of `scripts/clock_report.tcl` (12 lines); moving
-  it into a shared file would change the stage's key after the r15 run.
+  it into a shared file would change the stage's key after the release run
+  (r16).
 - Four mutant survivors are argued unreachable in `doc/verification.rst`
   section 8. The bench is not readable by Icarus, so the four-state reset
   check runs on netlists.
@@ -174,9 +179,13 @@ integration views of both levels into `build/handoff/` with a manifest
 that its own check reads (`doc/integration.rst`). Stages run at `THREADS`
 (8) threads and the top's routing at `TOP_ROUTE_THREADS` (14); a stage
 repeats its result exactly only at the same count, and the count is part
-of its key. On 15 cores the slice took about 2 hours to GDS (r12), the
-top about 2.5 hours more (r14, with 10 minutes of clock balance in r15),
-and the two sign-off runs about 16 and 64 minutes (r15). The project's own checks are
+of its key. In the release run (r16), on 15 cores, the slice took 40
+minutes to GDS and its sign-off run 7 minutes beside the top's build, the
+top 51 minutes more and its sign-off run 30 minutes beside the own
+checks (16 minutes): 2 hours for `make -j3 signoff` from an empty
+folder, and 3 minutes more for `make handoff`. The machine of r12 to r15
+took about three times as long to route (slice 5,952 s in r12, top
+7,276 s in r14). The project's own checks are
 `make check_floorplan`, `check_floorplan_top`, `scan_shift`, `reset_x`,
 `slvt_share`, `clock_report`, `clock_flat`, `flat_timing` and `own_faults`
 (their planted faults).
