@@ -1,15 +1,18 @@
 # =============================================================================
 # eco.tcl : slew and hold repair on extracted parasitics of a routed level
 # =============================================================================
-# It repairs on the parasitics of 5_route.spef, which flow/common/extract.tcl
-# writes in a session of its own, routes what changed and writes
-# 5_eco.odb. SIGNAL_LAYERS and CLOCK_LAYERS give the level's routing
-# layers, and SLICE_LIB_SS and SLICE_LIB_FF the slice's views at the top.
+# It reads the routed database ROUTED_IN.odb of OUT_DIR (5_route by
+# default; the top's is 5_clock, the clock-balance stage's) and repairs on
+# the parasitics of ROUTED_IN.spef, which flow/common/extract.tcl writes in
+# a session of its own. It routes what changed and writes 5_eco.odb.
+# SIGNAL_LAYERS and CLOCK_LAYERS give the level's routing layers, and
+# SLICE_LIB_SS and SLICE_LIB_FF the slice's views at the top.
 
 source flow/common/libraries.tcl
 set_thread_count $::env(THREADS)
 
 set out_dir $::env(OUT_DIR)
+set routed_in [expr {[info exists ::env(ROUTED_IN)] ? $::env(ROUTED_IN) : "5_route"}]
 source flow/common/corners.tcl
 
 # -----------------------------------------------------------------------------
@@ -23,10 +26,10 @@ if {[info exists ::env(SLICE_LIB_SS)]} {
     read_liberty -corner slow $::env(SLICE_LIB_SS)
     read_liberty -corner fast $::env(SLICE_LIB_FF)
 }
-read_db $out_dir/5_route.odb
+read_db $out_dir/$routed_in.odb
 source flow/common/net_names.tcl
 rename_instance_nets [ord::get_db_block]
-set spef $out_dir/5_route.spef
+set spef $out_dir/$routed_in.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
@@ -268,8 +271,9 @@ global_route -end_incremental
 # The router can stop on a pin of a net that the repair did not touch,
 # which it can no longer reach (DRT-1231). The wires of that pin's cell
 # are then taken out too, and the route runs again, at most three times.
-# When no net changed, the routing of 5_route.odb stands as it is, with
-# its router report.
+# When no net changed, the routing of the routed database stands as it is,
+# with the routing stage's report (the clock-balance stage changes no
+# wire).
 set drc_report $out_dir/5_eco_drc.rpt
 if {![llength $changed]} {
     puts "eco: no net changed, the routed wires stand"

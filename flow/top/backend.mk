@@ -28,10 +28,6 @@ TOP_ROUTE_THREADS ?= 14
 TOP_ROUTE_KEY := $(call key,$(TOP_CTS_KEY) $(TOP_LAYERS) $(TOP_ROUTE_THREADS), \
                    flow/common/route.tcl flow/common/route_check.tcl flow/common/summary.tcl $(TIMING_TCL) \
                    $(TOP_SDC) $(SIGNOFF_SDC))
-TOP_ECO_KEY   := $(call key,$(TOP_ROUTE_KEY), \
-                   flow/common/eco.tcl flow/common/extract.tcl flow/common/net_names.tcl \
-                   flow/common/route_check.tcl flow/common/summary.tcl $(TIMING_TCL) \
-                   $(TOP_SDC) $(SIGNOFF_SDC) $(PLATFORM_DIR)/rcx_patterns.rules)
 # The clock-balance stage swaps the top's clock buffers between flavours on
 # the routed top, against flat arrivals over the routed slice, so it also
 # follows the slice's final stage. Three rounds of model and measurement.
@@ -40,14 +36,15 @@ TOP_CLOCK_KEY := $(call key,$(TOP_ROUTE_KEY) $(SLICE_FINAL_KEY) $(TOP_CLOCK_ROUN
                    flow/top/clock_balance.sh flow/top/clock_balance.tcl flow/top/clock_balance.py \
                    flow/top/clock_swaps.tcl flow/common/extract.tcl flow/common/net_names.tcl \
                    $(COMMON_TCL) $(TOP_SDC) $(PLATFORM_DIR)/rcx_patterns.rules)
-# The final database comes from the clock-balance stage. On r14 the ECO
-# stage needed one hold buffer after its swaps, and the router, which then
-# routes the whole top again, was left with 703 M1 and M2 spacing markers
-# that its second pass did not clear, so the ECO stage ('make
-# TOP_ROUTED=eco', from the routing stage's database) stays out of the
-# chain until that is mended. 'make TOP_ROUTED=route' skips the clock
-# balance.
-TOP_ROUTED     ?= clock
+# The ECO stage repairs slews and hold on the clock-balance stage's
+# database, by flavour swaps first, and the final database comes from it.
+# 'make TOP_ROUTED=clock' skips the ECO stage, and 'make TOP_ROUTED=route'
+# the clock balance too.
+TOP_ECO_KEY   := $(call key,$(TOP_CLOCK_KEY), \
+                   flow/common/eco.tcl flow/common/extract.tcl flow/common/net_names.tcl \
+                   flow/common/route_check.tcl flow/common/summary.tcl $(TIMING_TCL) \
+                   $(TOP_SDC) $(SIGNOFF_SDC) $(PLATFORM_DIR)/rcx_patterns.rules)
+TOP_ROUTED     ?= eco
 TOP_ROUTED_KEY := $(if $(filter eco,$(TOP_ROUTED)),$(TOP_ECO_KEY),$(if $(filter clock,$(TOP_ROUTED)),$(TOP_CLOCK_KEY),$(TOP_ROUTE_KEY)))
 TOP_FINAL_KEY := $(call key,$(TOP_ROUTED_KEY) $(TOP_ROUTED), \
                    flow/top/final.tcl flow/common/extract.tcl flow/common/net_names.tcl flow/top/report.tcl \
@@ -73,23 +70,29 @@ $(TOP)/route.$(TOP_ROUTE_KEY).done: $(TOP)/cts.$(TOP_CTS_KEY).done
 	  openroad -no_init -exit flow/common/route.tcl)
 	@cat $(TOP)/route_summary.rpt
 
-# Slews and hold are repaired on extracted parasitics of the routed
-# database as in the slice's ECO stage. Detailed routing runs at the
-# routing stage's thread count, since it routes the whole top again when a
-# net changed.
-$(TOP)/eco.$(TOP_ECO_KEY).done: $(TOP)/route.$(TOP_ROUTE_KEY).done
-	$(call run_stage,sf_top ECO,$(TOP)/logs/5_eco.log,$(TOP)/eco, \
-	  { DB=$(TOP)/5_route.odb SPEF=$(TOP)/5_route.spef openroad -no_init -exit flow/common/extract.tcl && \
-	    THREADS=$(TOP_ROUTE_THREADS) OUT_DIR=$(TOP) SDC=$(TOP_SDC) $(TOP_VIEWS) $(TOP_LAYERS) \
-	      openroad -no_init -exit flow/common/eco.tcl; })
-	@cat $(TOP)/eco_before.rpt
-
 # Flavour swaps of the top's clock buffers against the flat skew
 # (flow/top/clock_balance.sh); no wire changes.
 $(TOP)/clock.$(TOP_CLOCK_KEY).done: $(TOP)/route.$(TOP_ROUTE_KEY).done $(SLICE)/final.$(SLICE_FINAL_KEY).done
 	$(call run_stage,sf_top clock balance,$(TOP)/logs/5_clock.log,$(TOP)/clock, \
 	  THREADS=$(THREADS) PYTHON=$(PYTHON) flow/top/clock_balance.sh $(TOP) $(SLICE) $(TOP_SDC) $(TOP_CLOCK_ROUNDS))
 	@cat $(TOP)/clock_balance.rpt
+
+# Slews and hold are repaired on extracted parasitics of the clock-balance
+# stage's database as in the slice's ECO stage: flavour swaps, which move
+# no wire, and buffers only where a path is still short by more than 6 ps.
+# The swaps follow data paths back to the launching register, whose
+# flavour may change, and stop at its clock pin, so the clock buffers keep
+# the flavours that the clock-balance stage gave them; the flat clock
+# check reads the final database. When a buffer is added,
+# detailed routing runs at the routing stage's thread count, since the
+# router then goes over the whole top again, and the stage fails on any
+# marker that it leaves.
+$(TOP)/eco.$(TOP_ECO_KEY).done: $(TOP)/clock.$(TOP_CLOCK_KEY).done
+	$(call run_stage,sf_top ECO,$(TOP)/logs/5_eco.log,$(TOP)/eco, \
+	  { DB=$(TOP)/5_clock.odb SPEF=$(TOP)/5_clock.spef openroad -no_init -exit flow/common/extract.tcl && \
+	    THREADS=$(TOP_ROUTE_THREADS) OUT_DIR=$(TOP) ROUTED_IN=5_clock SDC=$(TOP_SDC) $(TOP_VIEWS) $(TOP_LAYERS) \
+	      openroad -no_init -exit flow/common/eco.tcl; })
+	@cat $(TOP)/eco_before.rpt $(TOP)/eco_after.rpt
 
 # -----------------------------------------------------------------------------
 # Final database, parasitics and timing
