@@ -210,8 +210,9 @@ plan's findings.
        split by groups of sinks, since one slice's sinks span about 89 ps
        under the derate. In the release run r16, built from an empty
        folder, the stage measured 133.3 ps before its swaps and 94.2 ps
-       after, insertion 452.7 ps.
-     - r15, r16; ``make clock_flat``
+       after, insertion 452.7 ps, and so did the release run r17, whose
+       ECO stage follows the clock balance and keeps its swaps.
+     - r15, r16, r17; ``make clock_flat``
    * - C2
      - Hold at FF missed by 1.5 ps at the top (``scan_in[1]`` into
        ``g_slice[0]``, r13) and by up to 4.6 ps in flat timing into the
@@ -220,9 +221,11 @@ plan's findings.
      - The H-tree fix of C1. The top holds by 3.3 ps at FF in sign-off and
        flat timing by 8.0 ps (r14), without the top's ECO stage. After the
        clock-balance stage of C1 the top holds by 9.2 ps at FF in
-       sign-off (r15) and by 8.8 ps in the release run (r16), flat timing
-       by 8.8 ps.
-     - r14, r15, r16; ``make flat_timing``; the sign-off run's slack check
+       sign-off (r15) and by 8.8 ps in r16, flat timing by 8.8 ps. With
+       the top's ECO stage in its chain (C4) the release run r17 holds by
+       12.3 ps at FF in sign-off and by 11.2 ps in flat timing.
+     - r14, r15, r16, r17; ``make flat_timing``; the sign-off run's slack
+       check
    * - C3
      - The top's tree stage inserted 5,124 hold buffers with 20 ps of hold
        kept (r13), 4,447 of them on scan hops: the chains were stitched
@@ -238,13 +241,17 @@ plan's findings.
        again from its guides, and timed the balance buffers' clock nets
        without parasitics because they share their names with instances.
      - medium
-     - The stage runs in both chains. Hold is repaired by threshold-voltage
-       swaps first, which move no wire, and buffers only below 6 ps. Such
-       nets are renamed before extraction and in the ECO session. Open at
-       the top: the one buffer that r14's top needed left the router with
-       703 M1 and M2 spacing markers, so the top's final takes the routing
-       stage's database.
-     - r14 slice and top ECO stages
+     - The stage runs in both chains: at the slice after routing, at the
+       top after the clock-balance stage, whose database it reads. Hold is
+       repaired by threshold-voltage swaps first, which move no wire, and
+       buffers only below 6 ps. Such nets are renamed before extraction and
+       in the ECO session. In r17 the slice's stage swapped 25 cells (hold
+       +5.1 to +11.4 ps) and the top's 8 registers (hold +8.8 to +12.3 ps);
+       neither added a buffer or changed a net. Open: the buffer path at
+       the top did not run in r17; in r14 the one buffer then needed left
+       the router, which goes over the whole top again, with 703 M1 and M2
+       spacing markers, on which the stage fails.
+     - r14 ECO stages; r17 (``make signoff``, both chains)
    * - C5
      - The four data synchronizers' second stages were scanned, because
        synthesis names them after the nets they drive and the floorplan

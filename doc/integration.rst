@@ -46,9 +46,9 @@ database of another run, a GDS that the sign-off run did not judge, a
 missing view and a manifest that can't be read.
 
 Every figure below names its run. The hand-off is built from the release
-run r16, which built both levels from commit 70f827e in a clean checkout
+run r17, which built both levels from commit 93b4de9 in a clean checkout
 with an empty build folder, signed both off and then ran ``make
-handoff`` (release 1.0, tag ``v1.0``). Figures that r16 did not measure
+handoff`` (release 1.0, tag ``v1.0``). Figures that r17 did not measure
 again keep the run that measured them.
 
 2 Outline
@@ -61,8 +61,8 @@ specification, section 5.3, and the bus plan, section 1.
 ============  ===================  ============  =============================  =====
 Level         Outline              Signals       Supply rails and straps        Run
 ============  ===================  ============  =============================  =====
-``sf_top``    537.84 x 254.34 um   M2 to M7      M1, M2, M7, M8, M9             r13, r16
-``sf_slice``  122.418 x 97.200 um  M2 to M6      M1, M2, M5, M6                 r12, r16
+``sf_top``    537.84 x 254.34 um   M2 to M7      M1, M2, M7, M8, M9             r13, r17
+``sf_slice``  122.418 x 97.200 um  M2 to M6      M1, M2, M5, M6                 r12, r17
 ============  ===================  ============  =============================  =====
 
 The top's abstract blocks M1 to M7 over the whole outline, and leaves M8
@@ -127,7 +127,7 @@ Every port budget counts from the mean clock arrival at the block's port
 registers, so the controller front end (south) and the link agent (north)
 must balance their own clocks to that arrival. The mean arrivals and the
 distance of the port register farthest from them are given below, from the
-clock check of the top's sign-off run of r16. The 216 port registers of
+clock check of the top's sign-off run of r17. The 216 port registers of
 ``clk`` and the 36 of ``w_ring_clk`` are all within these spreads.
 
 =======  ===================  =============================  ============================
@@ -142,7 +142,7 @@ FF       244.3                8.8 ps                         84.2 ps, 2.7 ps
 ---------------------------------
 
 Across both levels the clock arrives at every sink between the figures
-below, at SS with the 5% derate, from the flat analysis of run r16
+below, at SS with the 5% derate, from the flat analysis of run r17
 (``make clock_flat`` and the clock-balance stage's last measurement). The
 block's insertion delay is 452.7 ps against 590 ps and its skew 94.2 ps
 against 100 ps.
@@ -159,10 +159,10 @@ slice 4                   363.2                452.7
 
 Inside one slice the mean arrival is 236.8 ps at SS, 171.4 ps at TT and
 134.7 ps at FF from the slice's ``clk`` pin, with a skew of 30.7 ps (the
-slice's sign-off runs of r12, r15 and r16). The ``min_clock_tree_path`` and
+slice's sign-off runs of r12, r15 and r17). The ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the top's Liberty model must not be used
 for balancing. At SS they give 165.3 ps and 417.1 ps for a rising edge
-(hand-off of run r16; in r13 the maximum lay below the minimum), while the
+(hand-off of run r17; in r13 the maximum lay below the minimum), while the
 registers' arrivals are those of sections 4.2 and 4.3.
 
 5 Port budgets
@@ -184,8 +184,8 @@ chain 16                                    4,000 ps     4,000 ps      4,000 ps
 
 The resets are bounded to one core period (1,111 ps) in functional mode and
 to 4,000 ps in shift, measured from the pin without clock latency and
-without a hold check. Every minimum delay is 0. In the sign-off run of r16
-the top meets setup at SS by +69.5 ps and hold at FF by +8.8 ps in both
+without a hold check. Every minimum delay is 0. In the sign-off run of r17
+the top meets setup at SS by +69.5 ps and hold at FF by +12.3 ps in both
 modes.
 
 The slice's SDC carries the per-slice budgets of the bus plan, section 4,
@@ -228,7 +228,7 @@ credits, so the link agent must never be reset without ``rst_n``.
 --------
 
 The block has one supply, VDD and VSS, and no power domains. The top's
-straps are listed below (``flow/top/pdn.tcl``, runs r13 to r16).
+straps are listed below (``flow/top/pdn.tcl``, runs r13 to r17).
 
 =====  ==========  ==========  ==========  ================================
 Layer  Direction   Width (um)  Pitch (um)  Use
@@ -262,13 +262,13 @@ the specification gives in section 7. The results are the sign-off runs'.
 ===============  ==========  ===============  ===============  =====
 Level            Share       VDD              VSS              Run
 ===============  ==========  ===============  ===============  =====
-``sf_slice``     1.0%        0.43% (3.0 mV)   0.51% (3.6 mV)   r12, r16
-``sf_top``       2.0%        1.51% (10.5 mV)  1.56% (10.9 mV)  r16
+``sf_slice``     1.0%        0.43% (3.0 mV)   0.51% (3.6 mV)   r12, r17
+``sf_top``       2.0%        1.51% (10.5 mV)  1.56% (10.9 mV)  r17
 ===============  ==========  ===============  ===============  =====
 
 The top's figure is measured from the feed points of section 7.2. The
 timing models carry no power data. Power at TT on the ``workload`` run is
-20.46 mW for ``sf_slice`` (r12, r16) and 168.5 mW for ``sf_top`` (r16).
+20.46 mW for ``sf_slice`` (r12, r17) and 168.5 mW for ``sf_top`` (r17).
 
 8 Scan
 ======
@@ -280,7 +280,7 @@ both clocks run at the shift period of section 4.1. With ``scan_en`` at 1
 the clock gates are open.
 Only shift is constrained, and no capture mode has an SDC.
 
-The chains of run r16 are given below. A chain with an odd count of
+The chains of run r17 are given below. A chain with an odd count of
 inverting stages delivers the complement of the data shifted in.
 
 =======  =================================  ==============  =====  ==========
@@ -293,8 +293,8 @@ Chain    Ports                              Clock           Flops  Inversions
 
 Each slice has four chains of 1,062, 1,061, 1,061 and 1,061 flops (run
 r12). The slice has no synchronizer. The top's 12 synchronizer flops are
-not scanned (``make check_floorplan_top``, r16). ``make
-scan_shift`` flushed every chain of both levels in run r16, 38,013 scan
+not scanned (``make check_floorplan_top``, r17). ``make
+scan_shift`` flushed every chain of both levels in run r17, 38,013 scan
 flops in all.
 
 9 Register ring
@@ -359,6 +359,6 @@ The views leave out or estimate the following.
   must refer the delays to the arrivals of section 4.2.
 - The netlist with supply pins contains the fillers and tap cells, as the
   level's own netlist does without supply pins.
-- Both levels are signed off in the release run r16 (SIGNOFF PASS at
+- Both levels are signed off in the release run r17 (SIGNOFF PASS at
   each, under the release bars); see the
   manifest for each level's verdict and report.

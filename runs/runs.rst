@@ -34,4 +34,6 @@ r15    sf_slice    sign-off      +30.7     0        +11.4   0         0      11,
 r15    sf_top      sign-off      +80.5     0        +9.2    0         0      136,794       ``r15_clock_balance.rst``
 r16    sf_slice    sign-off      +30.7     0        +11.4   0         0      11,899        ``r16_release.rst``
 r16    sf_top      sign-off      +69.5     0        +8.8    0         0      136,794       ``r16_release.rst``
+r17    sf_slice    sign-off      +30.7     0        +11.4   0         0      11,899        ``r17_release.rst``
+r17    sf_top      sign-off      +69.5     0        +12.3   0         0      136,794       ``r17_release.rst``
 =====  ==========  ============  ========  =======  ======  ========  =====  ============  ============================

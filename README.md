@@ -9,19 +9,20 @@ for ownership, with the grant held until every bypassed read to the region
 has completed. The block is built in ASAP7 at 0.9 GHz as eight identical
 hardened slices (`sf_slice`) under a shared top (`sf_top`).
 
-![Routed block: eight slices about the spine, r16](runs/sf_top_routed.png)
+![Routed block: eight slices about the spine, r16 and r17 (the same layout)](runs/sf_top_routed.png)
 
-Both levels are signed off from a clean checkout (run r16, the release
+Both levels are signed off from a clean checkout (run r17, the release
 run): one `SIGNOFF_FLAGS=--release make -j3 signoff` in a fresh clone with
-an empty build folder built both levels from the RTL to GDS, and both
-levels' full sign-off runs in both modes ended SIGNOFF PASS under the
-sign-off command's release bars. Every one of the project's own checks
-passed, the flat clock skew across both levels among them (94.2 ps
-against 100 ps), and `make handoff` built the integration views from the
-same databases. Release 1.0 is the annotated tag `v1.0` on commit
-70f827e, the commit that r16 built; the commits after it change only run
-records, pictures and documents. The figures below come from r16 where
-it measured them.
+an empty build folder built both levels from the RTL to GDS, with the ECO
+stage in both levels' chains, and both levels' full sign-off runs in both
+modes ended SIGNOFF PASS under the sign-off command's release bars. Every
+one of the project's own checks passed, the flat clock skew across both
+levels among them (94.2 ps against 100 ps), and `make handoff` built the
+integration views from the same databases. Release 1.0 is the annotated
+tag `v1.0` on commit 93b4de9, the commit that r17 built; the commits after
+it change only run records, the record file and documents. The tag stood
+on 70f827e (release run r16) before, whose top chain had no ECO stage.
+The figures below come from r17 where it measured them.
 
 ## Targets and results
 
@@ -31,36 +32,37 @@ FF for hold.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Decision latency, worst slice | 10 cycles | 8 cycles | bench `latency`, r03, r08, r16 |
-| Local requests per cycle | 0.99 | 1.000 | bench `workload`, r03, r08, r16 |
-| Remote requests per cycle | 0.99 | 1.000 | bench `workload`, r03, r08, r16 |
-| Mutants caught, all / control | 85% / 70% | top 28 of 30 / 20 of 20, slice 29 of 30 / 19 of 20 | r03, r08, r16 |
-| Line and branch coverage | 90% each | slice 100% / 100%, top 98.8% / 98.6% | r08, r16, CI |
+| Decision latency, worst slice | 10 cycles | 8 cycles | bench `latency`, r03, r08, r17 |
+| Local requests per cycle | 0.99 | 1.000 | bench `workload`, r03, r08, r17 |
+| Remote requests per cycle | 0.99 | 1.000 | bench `workload`, r03, r08, r17 |
+| Mutants caught, all / control | 85% / 70% | top 28 of 30 / 20 of 20, slice 29 of 30 / 19 of 20 | r03, r08, r17 |
+| Line and branch coverage | 90% each | slice 100% / 100%, top 98.8% / 98.6% | r08, r17, CI |
 | Slice cells, synthesized and routed | about 21,000 | 14,837 and 18,919 | r12 |
 | Top cells of its own, placed with scan | about 11,000 | 15,942 (18,458 routed) | r14 |
 | Block cells, routed top and eight routed slices | about 179,000 | 169,810 | r14 |
-| Slice setup slack, routed, func | 0 ps | +30.7 ps (SS) | r14, r15, r16 |
-| Slice hold slack, routed | 0 ps | +11.4 ps (FF) | r14, r15, r16 |
-| Slice router and deck violations | 0 | 0 and 0 (deck on 36 of 130 windows) | r14, r16 |
-| Slice static IR drop | 1.0% | 0.51% | r14, r16 |
-| Slice worst slew (sign-off) | 320 ps | 290.5 ps (SS) | r14, r16 |
+| Slice setup slack, routed, func | 0 ps | +30.7 ps (SS) | r14 to r17 |
+| Slice hold slack, routed | 0 ps | +11.4 ps (FF) | r14 to r17 |
+| Slice router and deck violations | 0 | 0 and 0 (deck on 36 of 130 windows) | r14, r17 |
+| Slice static IR drop | 1.0% | 0.51% | r14, r17 |
+| Slice worst slew (sign-off) | 320 ps | 290.5 ps (SS) | r14, r17 |
 | Slice clock latency and skew (sign-off) | -- | 236.8 ps mean, 30.7 ps | r14 |
-| Top clock tree: slice pins, top registers | 280 ps, balanced to slice registers | tree stage estimate: 202.0 to 202.4 ps; 404.6 to 444.7 ps against 399.2 to 442.1 ps inside the slices (nominal, SS, r14); after the clock-balance stage's flavour swaps (11 buffers in r16) the top registers' sinks run from 360.5 to 447.9 ps against the slices' 358.6 to 452.7 ps (flat, SS, 5% OCV) | r14, r16 |
-| Top hold buffers | -- | 1,283 at the tree stage and 67 at global route (r13: 5,124 and 318) | r14, r16 |
-| SLVT share | at most 28% | slice 10.5%, routed top 7.0%, block 10.1% | r16 |
-| Scan shift | every chain | slice 4 of 4 chains, top 17 of 17 chains (routed top over the routed slice) | r16 |
-| Synchronizer flops out of the chains | all 12 | 12 plain, 0 in a chain (`make check_floorplan_top`) | r16 |
-| Four-state reset simulation | no control output unknown | PASS on the routed top over the routed slice | r16 |
-| Top routing | 0 violations | 0 after 12 passes | r14, r16 |
-| Top deck violations | 0 | 0 (deck on 281 of 1,404 windows) | r16 |
-| Outlines | slice 11,700 to 12,000 um2, top at most 138,000 um2 | 11,899 um2 and 136,794 um2 | r16 |
-| Top timing, final stage (OpenROAD, slices by Liberty) | 0 ps | func setup +69.5 ps (SS), hold +8.8 ps (FF); shift hold +13.6 ps (FF) | r16 |
-| Top timing, sign-off, slices by Liberty | 0 ps | func setup +69.5 ps (SS), hold +28.8 ps (SS) and +8.8 ps (FF, a scan hop in `u_port_south`); shift setup +458.7 ps (SS), hold +8.8 ps (FF) | r16 |
-| Top worst slew (sign-off) | 320 ps | 296.5 ps (SS) | r16 |
-| Static IR drop, top, at the bump feed points | 2.0% | VDD 1.51%, VSS 1.56% (five points a strap under each bump) | r16 |
-| Insertion delay, skew, flat | 590 ps, 100 ps | 452.7 ps, 94.2 ps (r14: 475.2 ps, 134.1 ps; r15: 447.4 ps, 93.0 ps) | r16 |
-| Flat timing, both levels | 0 ps | func setup +64.9 ps (SS), hold +28.8 ps (SS), +8.8 ps (FF); shift setup +815.3 ps, hold +37.3 ps (SS), +13.5 ps (FF) | r16 |
-| Sign-off | SIGNOFF PASS | from a clean checkout under the release bars: slice PASS, 28 passed; top PASS, 29 passed (the lock check is not applicable in the clone; in the working checkout `signoff lock` gives LOCK PASS); own checks 11 of 11 | r16 |
+| Top clock tree: slice pins, top registers | 280 ps, balanced to slice registers | tree stage estimate: 202.0 to 202.4 ps; 404.6 to 444.7 ps against 399.2 to 442.1 ps inside the slices (nominal, SS, r14); after the clock-balance stage's flavour swaps (11 buffers in r16 and r17) the top registers' sinks run from 360.5 to 447.9 ps against the slices' 358.6 to 452.7 ps (flat, SS, 5% OCV) | r14, r16, r17 |
+| Top hold buffers | -- | 1,283 at the tree stage and 67 at global route (r13: 5,124 and 318) | r14, r17 |
+| SLVT share | at most 28% | slice 10.5%, routed top 7.0%, block 10.1% | r17 |
+| Scan shift | every chain | slice 4 of 4 chains, top 17 of 17 chains (routed top over the routed slice) | r17 |
+| Synchronizer flops out of the chains | all 12 | 12 plain, 0 in a chain (`make check_floorplan_top`) | r17 |
+| Four-state reset simulation | no control output unknown | PASS on the routed top over the routed slice | r17 |
+| Top routing | 0 violations | 0 after 12 passes | r14, r16, r17 |
+| ECO stage, each level | -- | slice: 25 cells swapped, hold +5.1 to +11.4 ps; top, after the clock balance: 8 registers swapped, hold +8.8 to +12.3 ps; no buffer, no net routed again | r17 |
+| Top deck violations | 0 | 0 (deck on 281 of 1,404 windows) | r17 |
+| Outlines | slice 11,700 to 12,000 um2, top at most 138,000 um2 | 11,899 um2 and 136,794 um2 | r17 |
+| Top timing, final stage (OpenROAD, slices by Liberty) | 0 ps | func setup +69.5 ps (SS), hold +12.3 ps (FF); shift hold +13.6 ps (FF) | r17 |
+| Top timing, sign-off, slices by Liberty | 0 ps | func setup +69.5 ps (SS), hold +28.8 ps (SS) and +12.3 ps (FF, a scan hop in `u_port_north`); shift setup +458.7 ps (SS), hold +12.3 ps (FF) | r17 |
+| Top worst slew (sign-off) | 320 ps | 296.5 ps (SS) | r17 |
+| Static IR drop, top, at the bump feed points | 2.0% | VDD 1.51%, VSS 1.56% (five points a strap under each bump) | r17 |
+| Insertion delay, skew, flat | 590 ps, 100 ps | 452.7 ps, 94.2 ps (r14: 475.2 ps, 134.1 ps; r15: 447.4 ps, 93.0 ps) | r16, r17 |
+| Flat timing, both levels | 0 ps | func setup +64.9 ps (SS), hold +28.8 ps (SS), +11.2 ps (FF); shift setup +815.3 ps, hold +37.3 ps (SS), +13.5 ps (FF) | r17 |
+| Sign-off | SIGNOFF PASS | from a clean checkout under the release bars: slice PASS, 28 passed; top PASS, 29 passed (the lock check is not applicable in the clone; in the working checkout `signoff lock` gives LOCK PASS); own checks 11 of 11 | r17 |
 
 The block is smaller than the planned 179,000 cells: even at the largest
 accepted tracker depth of 48 the slice synthesizes to 14,837 cells. No
@@ -68,30 +70,28 @@ logic was added to reach a size.
 
 ## Open items
 
-- The flat clock skew closes with 5.8 ps to spare (94.2 ps, r16; 7.0 ps
-  in r15), and not with more: one slice's own sinks span 89 to 90 ps
+- The flat clock skew closes with 5.8 ps to spare (94.2 ps, r16 and r17;
+  7.0 ps in r15), and not with more: one slice's own sinks span 89 to 90 ps
   under the derate, from its lookup tags to its gated recall-queue flops,
-  and the top's registers 87.5 ps (r16). The specification's first
+  and the top's registers 87.5 ps (r16, r17). The specification's first
   split (20 ps nominal inside a slice) was not met and was changed
   (section 6); more margin needs the slice's tree rebuilt around its
   gated flops.
 - The clock-balance stage models each flavour swap from the kit's delay
   ratios and measures the result in sta again; round 1's model said
-  91.8 ps where sta measured 100.3 ps (r16; 93.8 and 100.8 ps in r15),
+  91.8 ps where sta measured 100.3 ps (r16, r17; 93.8 and 100.8 ps in r15),
   and the stage applies the best measured round. It uses numpy, from
   the machine's Python.
-- The top's ECO stage cannot add a buffer: after its threshold-voltage
-  swaps one hold buffer was needed, the router then routed the whole top
-  again and was left with 703 M1 and M2 spacing markers that its second
-  pass did not clear (r14, as on the slice in r11). The top's chain
-  therefore runs routing, then the clock-balance stage (flavour swaps
-  only), then the final stage (`TOP_ROUTED=clock`, the default); the ECO
-  stage is out of the top's chain, since it reads the routing stage's
-  database. After the clock balance the top holds by 8.8 ps at FF without
-  it (r16). The slice's ECO stage runs in its chain and needed swaps only.
-  The closure's aim of an ECO stage in both chains is therefore met at the
-  slice only.
-- 1,350 hold buffers remain at the top (r14, r16), 709 of them on scan hops.
+- The ECO stage is in both chains (the top's since r17: routing, clock
+  balance, ECO, final), and in r17 both needed threshold-voltage swaps
+  only. Its buffer path has not run at the top since r14, when the one
+  hold buffer then needed made the router go over the whole top again,
+  which left 703 M1 and M2 spacing markers that its second pass did not
+  clear (as on the slice in r11). The stage now fails on such markers
+  rather than passing them on; routing only the changed nets while the
+  other wires are held is not built, so a change that needs a buffer at
+  the top may stop there.
+- 1,350 hold buffers remain at the top (r14, r16, r17), 709 of them on scan hops.
   After the chains were ordered by clock leaf, 757 hops still cross
   between leaves; no lockup element is used.
 - The slice's Liberty views, from which the top is built and signed off,
@@ -116,13 +116,15 @@ logic was added to reach a size.
   and chose other swaps, and the top's figures moved (sign-off setup
   +69.5 ps against +80.5 ps, flat skew 94.2 ps against 93.0 ps). The
   slice repeated r15 in every figure that its runs print. Why the router
-  differs was not traced.
+  differs was not traced. On one machine it repeats: the release run r17,
+  on the machine of r16, repeated r16's router passes and clock-balance
+  report exactly.
 - The levels' floorplan, placement and clock tree scripts still repeat
   each other in parts (the scan swap, timing repair and reports), as do
   the two scan stitchers' checks, and the clock-balance stage's arrival
   procedure repeats that of `scripts/clock_report.tcl` (12 lines); moving
   it into a shared file would change the stage's key after the release run
-  (r16).
+  (r17).
 - Four mutant survivors are argued unreachable in `doc/verification.rst`
   section 8. The bench is not readable by Icarus, so the four-state reset
   check runs on netlists.
@@ -179,11 +181,11 @@ integration views of both levels into `build/handoff/` with a manifest
 that its own check reads (`doc/integration.rst`). Stages run at `THREADS`
 (8) threads and the top's routing at `TOP_ROUTE_THREADS` (14); a stage
 repeats its result exactly only at the same count, and the count is part
-of its key. In the release run (r16), on 15 cores, the slice took 40
+of its key. In the release run (r17), on 15 cores, the slice took 42
 minutes to GDS and its sign-off run 7 minutes beside the top's build, the
-top 51 minutes more and its sign-off run 30 minutes beside the own
-checks (16 minutes): 2 hours for `make -j3 signoff` from an empty
-folder, and 3 minutes more for `make handoff`. The machine of r12 to r15
+top 53 minutes more and its sign-off run 29 minutes beside the own
+checks (14 minutes): 2 hours 4 minutes for `make -j3 signoff` from an
+empty folder, and 3 minutes more for `make handoff`. The machine of r12 to r15
 took about three times as long to route (slice 5,952 s in r12, top
 7,276 s in r14). The project's own checks are
 `make check_floorplan`, `check_floorplan_top`, `scan_shift`, `reset_x`,
