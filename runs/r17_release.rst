@@ -190,9 +190,12 @@ Record
 ======
 
 After the run, ``signoff run signoff/sf_top.toml -j 8 --record`` (full,
-with its own ``--out``) in the clone wrote the top's figures of this
-build to ``runs/signoff.csv``; the slice's rows were already this
-build's.
+with its own ``--out``, 1,912 s) in the clone ended SIGNOFF PASS (28
+passed; the record check is not applicable while recording) and wrote
+the top's figures of this build to ``runs/signoff.csv``. Four of them
+changed from r15's: hold slack 0.009184 to 0.012262 ns, setup slack
+0.080486 to 0.069546 ns, power 168.498 to 168.496 mW and wire length
+260,491 to 260,483 um. The slice's rows were already this build's.
 
 Hand-off
 ========

@@ -24,11 +24,11 @@ sf_top,core_area_um2,135940
 sf_top,die_area_um2,136794
 sf_top,excepted_endpoints,1202
 sf_top,exceptions,16
-sf_top,hold_slack_ns,0.009184
+sf_top,hold_slack_ns,0.012262
 sf_top,max_delays_ns,5.111
 sf_top,period_ns,1.111
-sf_top,power_mw,168.498
-sf_top,setup_slack_ns,0.080486
+sf_top,power_mw,168.496
+sf_top,setup_slack_ns,0.069546
 sf_top,synth_cells,14973
 sf_top,timed_endpoints,18496
-sf_top,wire_length_um,260491
+sf_top,wire_length_um,260483
