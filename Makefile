@@ -268,7 +268,7 @@ signoff_sf_top: top_gds top_routed_picture signoff_sf_slice
 	@BUILD=$(BUILD) scripts/signoff_summary.sh level sf_top
 signoff_checks: top_gds top_routed_picture slice
 	@BUILD=$(BUILD) scripts/signoff_summary.sh checks
-signoff: signoff_sf_slice signoff_sf_top signoff_checks
+signoff: signoff_sf_slice signoff_sf_top signoff_checks signoff_sf_top_eco1 signoff_checks_eco1
 	BUILD=$(BUILD) scripts/signoff_summary.sh summary
 
 # -----------------------------------------------------------------------------
@@ -354,3 +354,7 @@ all: slice top
 clean:
 	rm -rf $(SLICE) $(TOP)
 include flow/handoff.mk
+
+# Release 1.1: the slice fence, as an ECO on the routed 1.0 top
+include eco/function.mk
+include eco/layout.mk

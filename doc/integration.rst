@@ -51,6 +51,36 @@ with an empty build folder, signed both off and then ran ``make
 handoff`` (release 1.0, tag ``v1.0``). Figures that r17 did not measure
 again keep the run that measured them.
 
+1.1 Views of release 1.1
+------------------------
+
+Release 1.1 adds the slice fence as an ECO on the routed 1.0 top. The slice
+is unchanged, so its views are those of release 1.0. The top's GDS, LEF,
+Liberty models, netlists and SPEF are written from the ECO'd top in
+``build/sf_top_eco1/``, which ``make handoff`` builds first with ``make
+eco``. The top's Liberty models still time the slices with the 1.0 top's
+slice models (``build/sf_top/abstract/``), because the ECO'd top was signed
+off with them.
+
+Each level's views and report copy come from the sources below.
+
+============  =================================  ============================  ================================
+Level         Database                           Sign-off configuration        Report copy
+============  =================================  ============================  ================================
+``sf_slice``  ``build/sf_slice/6_final.odb``     ``signoff/sf_slice.toml``     ``signoff/sf_slice.report.json``
+``sf_top``    ``build/sf_top_eco1/6_final.odb``  ``signoff/sf_top_eco1.toml``  ``signoff/sf_top.report.json``
+============  =================================  ============================  ================================
+
+The manifest names the release (``release``, ``1.1``) and each level's
+sign-off configuration (``configuration`` under ``sources``), and its
+``verdicts`` table gives the verdict, the release flag and the judged
+database of the runs of ``sf_slice``, ``sf_top`` and ``sf_top_eco1``. The
+check requires release 1.1, SIGNOFF PASS under the release bars in all
+three runs, and a top database whose checksum equals that of the database
+judged by the ``sf_top_eco1`` run. ``make handoff_fault`` adds two faults
+for these rules, a ``sf_top_eco1`` verdict other than PASS and a
+``sf_top_eco1`` run that judged another database.
+
 2 Outline
 =========
 
@@ -305,6 +335,24 @@ The register ring enters and leaves at the west edge on ``w_ring_clk``, at
 block's input takes 4 flits. The ring node forwards requests that are not
 its own and every response. Packets, the busy response and the register
 map are given in the interface specification, section 6.
+
+9.1 Slice fence
+---------------
+
+Release 1.1 adds the ``FENCE`` register at ring register number ``0x01``.
+Bit *i* fences slice *i*, which then answers SNOOP to every local read,
+sends no region probe and records nothing, while BYPASS reads already
+decided complete and remote requests are recalled and granted as before. One slice
+is thus taken out of filtering while the others go on. Clearing the bit
+resumes filtering with the records that the slice still holds (interface
+specification, section 5.8).
+
+A fence applies to every local request sent after the write's response has
+arrived, so software needs no wait beyond the response. ``FENCE`` is cleared
+by ``rst_n`` and kept through ``w_ring_rst_n`` alone, so software that
+resets the core must write it again. In release 1.0 the number read 0 and
+ignored writes, so software that writes 0 there behaves the same on both
+releases.
 
 10 Corners and derates of the views
 ===================================

@@ -260,7 +260,8 @@ its lookup, and SNOOP otherwise:
 - no recall is open for the region (5.4),
 - no region probe is open for the region,
 - the slice has a free tracker entry,
-- the filter is enabled (``CONTROL.FILTER_ENABLE``).
+- the filter is enabled (``CONTROL.FILTER_ENABLE``),
+- the slice is not fenced (5.8).
 
 A BYPASS takes a tracker entry, which is named in the decision and is free
 again when its completion arrives. A slice has ``TRACKER_DEPTH`` entries.
@@ -272,17 +273,18 @@ While all are taken, local reads to recorded regions receive SNOOP.
 A local read whose region is not recorded sends a region probe on
 ``n_snp`` when all the following hold at its lookup:
 
-- installs are enabled (``CONTROL.INSTALL_ENABLE``),
+- installs are enabled (``CONTROL.INSTALL_ENABLE``) and the slice is not
+  fenced (5.8),
 - no region probe and no recall is open for the region in its slice,
 - the slice has a free probe entry (8 per slice),
 - a snoop credit is free.
 
 Otherwise it sends no probe. A read that sends a probe still receives
 SNOOP. A probe response that names an open probe records the region if the
-response reports no remote copy and installs are still enabled, unless a
-remote request to the region has arrived since the probe was sent, or the
-region is already recorded. Either
-way the probe entry is then free.
+response reports no remote copy, installs are still enabled and the slice is
+still not fenced, unless a remote request to the region has arrived since
+the probe was sent, or the region is already recorded. Either way the probe
+entry is then free.
 
 The table holds 8 regions of each set (``region[10:3]``) in each slice.
 Recording a ninth evicts one silently, chosen by pseudo-LRU (5.6). An
@@ -338,6 +340,38 @@ way is set to point away from it. The tree of every set is 0 after reset.
 Every way word carries a parity bit. A way whose parity fails at a lookup is
 treated as not valid, and each such lookup counts once in ``PARITY_COUNT``.
 
+5.8 Slice fence
+---------------
+
+Bit *i* of ``FENCE`` (6.3) fences slice *i*. A fenced slice behaves as if
+``FILTER_ENABLE`` and ``INSTALL_ENABLE`` were both 0 for it alone. Its local
+reads receive SNOOP, it sends no region probe, and a probe response that
+reaches it records nothing and frees its probe entry without a protocol
+error. Completions, remote requests, recalls, grants and grant releases are
+handled as usual. Bypasses decided before the fence therefore complete and
+are matched by recalls, and remote requests still remove records. The slice
+keeps the records that it holds, and once its bit is cleared it filters
+again with the records that it then holds. A region recalled while the slice
+was fenced is no longer recorded and must be probed again. The other slices
+see no change.
+
+``FENCE`` and ``CONTROL`` act together. A slice bypasses only while
+``FILTER_ENABLE`` is 1 and its fence bit is 0, and it probes and records only
+while ``INSTALL_ENABLE`` is 1 and its fence bit is 0.
+
+A write to ``FENCE`` takes effect in the same way as a write to
+``CONTROL``. Every local request and every probe response sampled at the
+pins after the first flit of the write's response has left the block is
+looked up with the new value. One sampled earlier may be looked up with
+either value, because it can wait in the block's queues across the write.
+The write itself is performed by the core at least three ring cycles before
+that flit, and the slices use the new value from the second ``clk`` cycle
+after it.
+
+The core reset clears ``FENCE`` to 0, so every slice filters again after
+it. The ring reset alone leaves ``FENCE`` unchanged. A write answered busy,
+during the core reset or the hold after either reset (6.2), has no effect.
+
 6 Register ring
 ===============
 
@@ -381,13 +415,19 @@ first ring credit.
 
 Every register is 32 bits. Counters count events over all slices, wrap, and
 are cleared by the core reset. Writes to counters are ignored. Unlisted
-numbers read 0.
+numbers read 0. Bits that the table does not name read 0 and ignore writes.
+Release 1.1 adds ``FENCE`` at ``0x01``, which read 0 in release 1.0.
+
+The registers are listed below.
 
 ==========  =====================  =======  =================================
 Number      Name                   Reset    Contents
 ==========  =====================  =======  =================================
 ``0x00``    ``CONTROL``            ``0x3``  bit 0 ``FILTER_ENABLE``, bit 1
                                             ``INSTALL_ENABLE``
+``0x01``    ``FENCE``              0        bits [7:0] ``SLICE_FENCE``, bit
+                                            *i* fences slice *i* (5.8);
+                                            added in release 1.1
 ``0x02``    ``BYPASS_COUNT``       0        BYPASS decisions sent
 ``0x03``    ``SNOOP_COUNT``        0        SNOOP decisions sent
 ``0x04``    ``PROBE_COUNT``        0        region probes sent

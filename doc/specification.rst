@@ -65,8 +65,8 @@ Unit               Contents
 ``sf_merge``       per-slice merge queues, round-robin merge of decisions,
                    probes and grants, pin credit counters, grant FIFO
 ``sf_station``     register stage along a bus
-``sf_regs``        control register and status counters, core side of the
-                   ring crossing
+``sf_regs``        control and fence registers, status counters, core side
+                   of the ring crossing
 ``sf_ring_node``   ring input buffer, forwarding, ring side of the crossing
 =================  ==========================================================
 
@@ -263,6 +263,44 @@ The core side holds off for 63 core cycles after either reset instead of the
 synchronizer depth alone. A core reset shorter than one ring period could
 otherwise pass unseen by the ring node, and a request toggle already in
 flight could then be performed after the ring side had answered it busy.
+
+4.3 Slice fence
+---------------
+
+Release 1.1 adds the ``FENCE`` register (interface specification, sections
+5.8 and 6.3). It is made in the top alone, as a small change to the routed
+1.0 top, and the hardened slice is used as it is.
+
+The changes are listed below.
+
+=================  ==========================================================
+Unit               Change
+=================  ==========================================================
+``sf_ring_node``   ``request_control`` widened from 2 to 8 bits, the low byte
+                   of the held write data, under the same request toggle
+``sf_regs``        8-bit register ``fence``, written by a write to ``0x01``
+                   and read back as ``control`` is, cleared by the core
+                   reset; output ``cfg_slice_fence``
+``sf_top``         each slice's ``filter_enable_q`` and ``install_enable_q``
+                   take the ``CONTROL`` bit ANDed with the inverted fence bit
+=================  ==========================================================
+
+A slice therefore sees its fence as both enables at 0, and needs no change.
+``fence`` loads at the edge at which the core performs the write and the
+enable registers one cycle later, as after a ``control`` write, so lookups
+use the new value from the second cycle on. The ring node answers the write
+only after the acknowledge toggle has crossed back, which takes at least
+three ring cycles, so the new value is in use well before the response
+leaves the block.
+
+The fence is verified by two runs of the top-level testbench (section 6 of
+that document). The run ``fence`` fences each slice alone, fences slice 4 in
+mid-traffic while BYPASS reads of its own are in flight, answers a probe
+after its slice was fenced, sends remote requests to regions recorded in a
+fenced slice, unfences, fences all eight slices, and runs the sustained
+workload with one slice fenced. The run ``fence_reset`` covers the register
+itself, a write during the core reset, the value after a ring reset alone
+and after a core reset, and an access in the first cycle after each reset.
 
 5 Floorplan
 ===========

@@ -53,7 +53,9 @@ A run is chosen with ``+test=NAME`` and takes ``+period_ns=VALUE`` for
 into the run, so the two clocks drift against each other. Every run ends
 with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` with the
 cycle and the case, raises ``$error`` and stops. A watchdog on the core
-cycle count fails every run that hangs.
+cycle count fails every run that hangs. With ``+then=NAME`` a second test
+follows the first in the same run, from a new reset of both domains and
+with every agent setting back at its declared value.
 
 Line and branch coverage over all twelve runs is measured by the sign-off
 command's coverage check at both levels, which ``make ci`` runs with the
@@ -64,6 +66,27 @@ RTL reached 100% of 350 lines and 133 branches, and the top RTL 98.8% of
 the upper two bytes of the 32-bit event counters, which need 65,536 events,
 the test-mode reset bypass, and a ring request that meets a core reset
 while it waits for the core side.
+
+The sign-off command's lock, design, bench, coverage and mutant checks were
+run on the release 1.1 copy with its twelve sign-off runs, at the bars of
+1.0. The top's figures of both releases, from the same version of the
+command, are compared below.
+
+========================  ===================  ===================
+Check                     Release 1.0          Release 1.1
+========================  ===================  ===================
+sign-off runs passed      12 of 12             12 of 12
+lines covered             684 of 692, 98.8%    690 of 698, 98.9%
+branches covered          286 of 290, 98.6%    290 of 294, 98.6%
+mutants caught, all       28 of 30             28 of 30
+mutants caught, control   20 of 20             20 of 20
+========================  ===================  ===================
+
+The four branches missed are those of 1.0, and the mutant draw is the same,
+with the same two survivors (section 8). No drawn mutant lies in the fence
+logic. All fourteen runs of ``make eco_bench`` pass. Gate-level runs of
+release 1.1 were not made, because its netlist comes from the change to the
+routed 1.0 top.
 
 3 Checks in every run
 =====================
@@ -139,6 +162,23 @@ the ownership rules, and ``INSTALL_COUNT`` is checked against a range.
 The workload run reports how many verdicts and probes the model predicted,
 which shows how much of the traffic was checked exactly.
 
+The model keeps ``FENCE`` beside ``CONTROL`` and takes a slice as filtering
+only while ``FILTER_ENABLE`` is 1 and its fence bit is 0, and as recording
+only while ``INSTALL_ENABLE`` is 1 and its bit is 0. For each slice it notes
+when the write that last changed the slice's bit was answered. A request to
+that slice that arrives after the answer is predicted with the new value,
+with no settle window, because the interface specification (section 5.8)
+requires the new value for it. A request that arrived earlier is free. The other slices' predictions do not change. A probe
+response that arrives while the write is in flight, and a recording still
+waiting for its window when the write starts, may fall on either side of the
+change, so they mark their set as uncertain. A fenced slice that sends a
+BYPASS or a region probe for a request that arrived after the answer fails
+the run.
+
+In an uncertain set the slice may have evicted a region that the model still
+holds, and then record it again. Such a recording widens the range of
+``INSTALL_COUNT`` by one.
+
 5 Agent rules
 =============
 
@@ -173,8 +213,14 @@ the workload. Those races are covered by the directed runs.
 6 Runs
 ======
 
-The runs and what each of them checks are listed below. All twelve take
-about 14 seconds together with the full design.
+The runs and what each of them checks are listed below. Release 1.1 adds
+the last two, which come with the fence patch. ``make eco_source`` applies
+the patch to a copy of the sources and ``make eco_bench`` runs the copy's
+fourteen runs one by one. The sign-off command takes at most twelve runs, so
+the design description's list runs ``fence`` after ``latency`` and
+``fence_reset`` after ``ring_reset`` (``+test=latency +then=fence`` and
+``+test=ring_reset +then=fence_reset``), each in one simulation. The twelve
+sign-off runs took 8.6 seconds together in the sign-off bench check.
 
 =====================  =========================================================
 Plusargs               Checks
@@ -277,6 +323,37 @@ Plusargs               Checks
 ``+test=stress``       workload traffic for 6,000 cycles with decision, snoop
                        and grant credits withheld at random and ``CONTROL``
                        changed under traffic
+``+test=fence``        each slice fenced alone, with SNOOP and no probe in that
+                       slice and BYPASS in the other seven; slice 4 fenced under
+                       workload traffic while four BYPASS reads of its own are
+                       held, which then complete without a protocol error,
+                       with SNOOP for the first read after the write's response,
+                       no BYPASS from slice 4 for 600 cycles and BYPASS from
+                       every other slice, and BYPASS for the first read after
+                       the unfence; probes of slices 6 and 5 answered after
+                       slice 6 alone was fenced, slice 6 recording nothing and
+                       probing the region again after the unfence, slice 5
+                       recording its region; remote requests to a recorded, an
+                       unrecorded and a bypassed region of fenced slice 2, with
+                       the recalled bit as in 1.0 and the last grant held until
+                       the completion, and after the unfence BYPASS only for
+                       the region that was not recalled; all eight slices
+                       fenced, with ``FENCE`` reading ``0xff``, SNOOP, no probe
+                       and grants as usual, then ``FILTER_ENABLE`` at 0 with no
+                       fence; the sustained workload from reset with slice 3
+                       fenced, with no BYPASS from it and BYPASS from every
+                       other slice
+``+test=fence_reset``  ``FENCE`` at 0 after reset, read back after writes,
+                       bits [31:8] read 0 after a write of all ones, ``FENCE``
+                       and ``CONTROL`` independent; a ring reset alone in
+                       mid-traffic with slice 2 fenced, after which a local
+                       request in the first cycle still gets SNOOP from slice 2
+                       and BYPASS from slice 3, and a ring read at the first
+                       ring credit returns the fence; a write and a read during
+                       the core reset answered busy; a read in the first cycle
+                       after the core reset that probes and records its region
+                       in the formerly fenced slice; ``FENCE`` at 0 after the
+                       core reset and written again afterwards
 =====================  =========================================================
 
 Every run also reads all counters over the ring at its end and checks every
@@ -324,3 +401,10 @@ The following points are known.
 * The slot arbiter's preference between a local and a remote request that
   reach a slice together is not checked, because the interface allows
   either order and states no rate for two streams into one slice.
+* The fence runs check the new value from the first request sent after the
+  whole response has reached the ring master, two to three ring cycles
+  after the first flit that the interface names. The earliest lookup that
+  sees the new value is not measured.
+* A probe response that arrives while a fence write is in flight leaves its
+  set uncertain for the rest of the run, so the mid-traffic case checks
+  fewer verdicts of the fenced slice's workload sets after the write.

@@ -9,17 +9,26 @@
 # then writes every view again from the final databases. With
 # HANDOFF_STAGES empty it takes the databases as they are, so the inputs
 # can also come from another build folder.
-HANDOFF          ?= $(BUILD)/handoff
-HANDOFF_STAGES   ?= slice top_gds top_routed_picture
-HANDOFF_SLICE    ?= $(SLICE)
-HANDOFF_TOP      ?= $(TOP)
-HANDOFF_ABSTRACT ?= $(HANDOFF_TOP)/abstract
-HANDOFF_SIGNOFF  ?= $(BUILD)/signoff
-HANDOFF_THREADS  ?= 4
+#
+# Release 1.1 takes the top from the ECO'd top and its own sign-off run.
+# The top's slice models stay those of the 1.0 top, which the ECO'd top
+# was signed off with, because the ECO folder has none of its own.
+HANDOFF            ?= $(BUILD)/handoff
+HANDOFF_RELEASE    ?= 1.1
+HANDOFF_STAGES     ?= slice eco
+HANDOFF_SLICE      ?= $(SLICE)
+HANDOFF_TOP        ?= $(ECO)
+HANDOFF_TOP_CONFIG ?= sf_top_eco1
+HANDOFF_ABSTRACT   ?= $(TOP)/abstract
+HANDOFF_SIGNOFF    ?= $(BUILD)/signoff
+HANDOFF_FAULT      ?= $(BUILD)/handoff_fault
+HANDOFF_THREADS    ?= 4
 
 HANDOFF_LEVELS  := sf_slice sf_top
+HANDOFF_CONFIGS := sf_slice sf_top sf_top_eco1
 HANDOFF_CORNERS := SS TT FF
 handoff_input    = $(if $(filter sf_top,$(1)),$(HANDOFF_TOP),$(HANDOFF_SLICE))
+handoff_config   = $(if $(filter sf_top,$(1)),$(HANDOFF_TOP_CONFIG),$(1))
 handoff_corner   = $(lastword $(subst _, ,$(1)))
 handoff_level    = $(patsubst %_$(call handoff_corner,$(1)),%,$(1))
 abstract_corner  = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
@@ -58,7 +67,7 @@ handoff_copies: handoff_folder
 	  cp $(call handoff_input,$(level))/6_final.v    $(HANDOFF)/netlist/$(level).v && \
 	  cp $(call handoff_input,$(level))/6_final.spef $(HANDOFF)/spef/$(level).spef && \
 	  cp constraints/$(level)_func.sdc constraints/$(level)_shift.sdc $(HANDOFF)/sdc/ && \
-	  cp $(HANDOFF_SIGNOFF)/$(level)/report.json $(HANDOFF)/signoff/$(level).report.json &&) true
+	  cp $(HANDOFF_SIGNOFF)/$(call handoff_config,$(level))/report.json $(HANDOFF)/signoff/$(level).report.json &&) true
 
 # -----------------------------------------------------------------------------
 # Liberty
@@ -93,13 +102,14 @@ $(HANDOFF_PHYSICAL): handoff_physical_%: handoff_folder
 handoff: handoff_copies $(HANDOFF_LIBERTY) $(HANDOFF_PHYSICAL)
 	cat $(HANDOFF)/work/sf_slice_pg.v $(HANDOFF)/work/sf_top_pg.v > $(HANDOFF)/netlist/sf_block_pg.v
 	rm -rf $(HANDOFF)/work
-	$(PYTHON) flow/handoff/manifest.py $(HANDOFF) \
+	$(PYTHON) flow/handoff/manifest.py $(HANDOFF) --release $(HANDOFF_RELEASE) \
 	  --database sf_slice=$(HANDOFF_SLICE)/6_final.odb --database sf_top=$(HANDOFF_TOP)/6_final.odb \
-	  --signoff sf_slice=$(HANDOFF_SIGNOFF)/sf_slice --signoff sf_top=$(HANDOFF_SIGNOFF)/sf_top \
+	  --configuration sf_top=$(HANDOFF_TOP_CONFIG) \
+	  $(foreach config,$(HANDOFF_CONFIGS),--signoff $(config)=$(HANDOFF_SIGNOFF)/$(config)) \
 	  --slice-models $(HANDOFF_ABSTRACT)
 	$(PYTHON) scripts/check_handoff.py $(HANDOFF)/manifest.json
 
 # The check's planted faults, on a copy of the hand-off
 .PHONY: handoff_fault
 handoff_fault:
-	PYTHON=$(PYTHON) tests/handoff_fault.sh $(HANDOFF) $(BUILD)/handoff_fault
+	PYTHON=$(PYTHON) tests/handoff_fault.sh $(HANDOFF) $(HANDOFF_FAULT)

@@ -12,6 +12,11 @@ from pathlib import Path
 
 LEVELS = ("sf_slice", "sf_top")
 
+# Release, its sign-off runs and the run that judged each level
+RELEASE = "1.1"
+CONFIGURATIONS = ("sf_slice", "sf_top", "sf_top_eco1")
+SOURCES = {"sf_slice": "sf_slice", "sf_top": "sf_top_eco1"}
+
 
 def sha256(path):
     digest = hashlib.sha256()
@@ -47,14 +52,21 @@ def main():
     # Manifest
     try:
         manifest = json.loads(arguments.manifest.read_text())
+        missing = [key for key in ("views", "sources", "signoff", "verdicts", "commit", "release")
+                   if key not in manifest]
+        if missing:
+            raise ValueError(f"no section {', '.join(missing)}")
         views = manifest["views"]
         sources = manifest["sources"]
         signoff = manifest["signoff"]
+        verdicts = manifest["verdicts"]
         commit = manifest["commit"]
         if not isinstance(views, dict) or not views:
             raise ValueError("no views")
         if set(sources) != set(LEVELS) or set(signoff) != set(LEVELS):
             raise ValueError(f"sources and signoff must name exactly {LEVELS}")
+        if not isinstance(verdicts, dict):
+            raise ValueError("verdicts is not a table")
     except (OSError, ValueError, KeyError, TypeError) as error:
         print(f"FAIL manifest {arguments.manifest} can't be read: {error}")
         print("0 passed, 1 failed")
@@ -98,6 +110,37 @@ def main():
         check.item(head == commit, f"commit: HEAD {head[:12]}, the manifest says {str(commit)[:12]}"
                    + (" (tree was dirty)" if manifest.get("dirty") else ""))
 
+    # Release and verdicts
+    release = manifest["release"]
+    check.item(release == RELEASE, f"release: {release}" + ("" if release == RELEASE else f", expected {RELEASE}"))
+    for name in CONFIGURATIONS:
+        entry = verdicts.get(name)
+        if not isinstance(entry, dict):
+            check.item(False, f"{name}: the manifest gives no verdict")
+            continue
+        verdict = entry.get("verdict")
+        release_run = entry.get("release_run") is True
+        check.item(verdict == "PASS" and release_run,
+                   f"{name}: SIGNOFF {verdict}, " + ("release run" if release_run else "not a release run"))
+
+    # Source of each level
+    # The database that a level's views were made from must be the one that
+    # its configuration's run judged.
+    for level, name in SOURCES.items():
+        try:
+            configuration = sources[level]["configuration"]
+            digest = sources[level]["sha256"]
+            judged = verdicts[name]["judged_database_sha256"]
+        except (KeyError, TypeError) as error:
+            check.item(False, f"{level}: the manifest gives no source configuration or judged database: {error}")
+            continue
+        if configuration != name or signoff[level].get("configuration") != name:
+            check.item(False, f"{level}: views from {configuration}, expected {name}")
+            continue
+        check.item(digest == judged,
+                   f"{level}: views from {name}, database {str(digest)[:16]}"
+                   + ("" if digest == judged else f", but that run judged {judged}"))
+
     # Databases
     overrides = {}
     for value in arguments.database:
@@ -122,13 +165,22 @@ def main():
                    + ("" if digest == recorded else f", the views come from {recorded[:16]}"))
 
     # Sign-off reports
-    # Each copied report must have judged the database, GDS, constraints and
-    # slice models that the views were made from. Its verdict is taken as it
-    # stands.
+    # Each copied report must be the one that the manifest's verdict was
+    # read from, and must have judged the database, GDS, constraints and
+    # slice models that the views were made from. The judged files are
+    # found by the build folder of the level's database, which for the top
+    # of 1.1 is sf_top_eco1 and not sf_top.
+    folders = {}
+    for level in LEVELS:
+        try:
+            folders[level] = Path(sources[level]["database"]).parent.name
+        except (KeyError, TypeError):
+            folders[level] = level
     for level in LEVELS:
         try:
             report_name = signoff[level]["report"]
-            report = json.loads((folder / report_name).read_text())
+            report_path = folder / report_name
+            report = json.loads(report_path.read_text())
             inputs = dict(report["inputs"])
             verdict = report["verdict"]
         except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
@@ -139,11 +191,19 @@ def main():
             continue
         check.item(verdict == signoff[level].get("verdict"),
                    f"{level}: SIGNOFF {verdict}, the manifest says {signoff[level].get('verdict')}")
+        name = signoff[level].get("configuration")
+        entry = verdicts.get(name)
+        recorded = entry.get("report_sha256") if isinstance(entry, dict) else None
+        if recorded is None:
+            check.item(False, f"{level}: the manifest gives no report of the {name} run")
+        else:
+            same = sha256(report_path) == recorded
+            check.item(same, f"{level}: {report_name} is {'' if same else 'not '}the report of the {name} run")
 
-        used = {f"{level}/6_final.odb": sources[level].get("sha256")}
+        used = {f"{folders[level]}/6_final.odb": sources[level].get("sha256")}
         for name, entry in views.items():
             if name.startswith("gds/"):
-                used[f"{Path(name).stem}/6_final.gds"] = entry.get("sha256")
+                used[f"{folders.get(Path(name).stem, Path(name).stem)}/6_final.gds"] = entry.get("sha256")
             elif name.startswith("sdc/"):
                 used[f"constraints/{Path(name).name}"] = entry.get("sha256")
         for model, entry in sources[level].get("slice_models", {}).items():

@@ -4,12 +4,16 @@
 # =============================================================================
 set -uo pipefail
 
-usage="usage: $0 run | level sf_slice|sf_top | checks | summary | report [FOLDER]"
+usage="usage: $0 run | level sf_slice|sf_top|sf_top_eco1 | checks | checks_eco1 | summary | report [FOLDER]"
 build=${BUILD:-build}
 
-runs=(sf_slice sf_top)
+runs=(sf_slice sf_top sf_top_eco1)
 checks=(check_floorplan check_floorplan_top scan_shift_slice scan_shift_top reset_x slvt_share clock_flat
         flat_timing_func_SS flat_timing_func_FF flat_timing_shift_SS flat_timing_shift_FF)
+
+# Release 1.1: the ECO'd top over the routed slice
+checks_eco1=(scan_shift_top_eco1 reset_x_eco1 slvt_share_eco1 clock_flat_eco1
+             flat_timing_eco1_func_SS flat_timing_eco1_func_FF flat_timing_eco1_shift_SS flat_timing_eco1_shift_FF)
 
 # -----------------------------------------------------------------------------
 # Runs
@@ -35,13 +39,15 @@ run_level() {
 
 run_checks() {
   local folder=$1
+  shift
+  local list=("$@")
   local name
 
   mkdir -p "$folder/own"
-  for name in "${checks[@]}"; do
+  for name in "${list[@]}"; do
     rm -f "$folder/own/$name.log" "$folder/own/$name.rc"
   done
-  for name in "${checks[@]}"; do
+  for name in "${list[@]}"; do
     echo "== $name"
     make --no-print-directory "$name" > "$folder/own/$name.log" 2>&1
     echo $? > "$folder/own/$name.rc"
@@ -131,12 +137,12 @@ judge_check() {
         END { if (chains) printf "%d of %d chains", good, chains }' "$log")
       passes=$(grep -c '^scan_shift: PASS$' "$log")
       ;;
-    reset_x)
+    reset_x*)
       tool=reset_x
       figure=$(sed -n -E 's/^RESET X (PASS|FAIL): //p' "$log" | tail -n 1)
       passes=$(grep -c '^reset_x: PASS$' "$log")
       ;;
-    slvt_share)
+    slvt_share*)
       tool=slvt_share
       # Two sessions: the slice alone, then the top with the whole block
       figure=$(awk '
@@ -155,7 +161,7 @@ judge_check() {
       passes=$(grep -c '^slvt_share: PASS, limit [0-9.]*%$' "$log")
       wanted=2
       ;;
-    clock_flat)
+    clock_flat*)
       tool=clock_report
       figure=$(awk '
         /^(insertion|skew) +[0-9.]+ +[0-9.]+$/ { value[$1] = $2; limit[$1] = $3 }
@@ -233,13 +239,13 @@ summary() {
     printf '%-22s %-14s %s\n' "signoff $name" "$result" "$figure"
     [ "$result" = "SIGNOFF PASS" ] || failed+=("signoff $name")
   done
-  for name in "${checks[@]}"; do
+  for name in "${checks[@]}" "${checks_eco1[@]}"; do
     IFS=$'\t' read -r result figure < <(judge_check "$name" "$folder/own")
     printf '%-22s %-14s %s\n' "$name" "$result" "$figure"
     [ "$result" = PASS ] || failed+=("$name")
   done
 
-  local total=$((${#runs[@]} + ${#checks[@]}))
+  local total=$((${#runs[@]} + ${#checks[@]} + ${#checks_eco1[@]}))
   if [ ${#failed[@]} -eq 0 ]; then
     echo "verdict: PASS, $total of $total passed"
     return 0
@@ -258,7 +264,7 @@ case ${1:-} in
     for name in "${runs[@]}"; do
       run_level "$build/signoff" "$name"
     done
-    run_checks "$build/signoff"
+    run_checks "$build/signoff" "${checks[@]}" "${checks_eco1[@]}"
     summary "$build/signoff" | tee "$build/signoff/summary.txt"
     ;;
   level)
@@ -266,7 +272,10 @@ case ${1:-} in
     run_level "$build/signoff" "$2"
     ;;
   checks)
-    run_checks "$build/signoff"
+    run_checks "$build/signoff" "${checks[@]}"
+    ;;
+  checks_eco1)
+    run_checks "$build/signoff" "${checks_eco1[@]}"
     ;;
   summary)
     summary "$build/signoff" | tee "$build/signoff/summary.txt"

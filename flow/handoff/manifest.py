@@ -42,17 +42,40 @@ def git(*arguments):
     return result.stdout
 
 
-def pairs(values, option):
+def pairs(values, option, names=None):
     found = {}
     for value in values:
-        level, _, path = value.partition("=")
-        if level not in LEVELS or not path:
-            sys.exit(f"manifest: {option} {value} is not LEVEL=PATH with a level of {LEVELS}")
-        found[level] = Path(path)
-    missing = set(LEVELS) - set(found)
-    if missing:
-        sys.exit(f"manifest: no {option} for {', '.join(sorted(missing))}")
+        name, _, setting = value.partition("=")
+        if not name or not setting or (names and name not in names):
+            sys.exit(f"manifest: {option} {value} is not NAME=VALUE"
+                     + (f" with a name of {names}" if names else ""))
+        found[name] = setting
     return found
+
+
+def read_run(run):
+    """Verdict, release flag and judged database of a sign-off run."""
+    report_path = run / "report.json"
+    try:
+        text = report_path.read_bytes()
+        report = json.loads(text)
+        verdict = report["verdict"]
+        release_run = report["release"]
+        judged = {name: digest for name, digest in report["inputs"].items()
+                  if name.endswith("/6_final.odb")}
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        sys.exit(f"manifest: can't read the verdict in {report_path}: {error}")
+    if len(judged) != 1:
+        sys.exit(f"manifest: {report_path} names {len(judged)} final databases, not one")
+    judged_name, judged_digest = next(iter(judged.items()))
+    return {
+        "verdict": verdict,
+        "release_run": release_run is True,
+        "run": str(run),
+        "report_sha256": hashlib.sha256(text).hexdigest(),
+        "judged_database": judged_name,
+        "judged_database_sha256": judged_digest,
+    }
 
 
 def describe(relative):
@@ -83,15 +106,28 @@ def describe(relative):
 def main():
     parser = argparse.ArgumentParser(description="Write manifest.json of a hand-off folder.")
     parser.add_argument("folder", type=Path)
+    parser.add_argument("--release", required=True, help="release name, such as 1.1")
     parser.add_argument("--database", action="append", default=[], help="LEVEL=PATH of 6_final.odb")
-    parser.add_argument("--signoff", action="append", default=[], help="LEVEL=DIR of a signoff run")
+    parser.add_argument("--configuration", action="append", default=[],
+                        help="LEVEL=NAME of the sign-off configuration that judged the level's database"
+                             " (default: the level's name)")
+    parser.add_argument("--signoff", action="append", default=[],
+                        help="NAME=DIR of the run of a sign-off configuration")
     parser.add_argument("--slice-models", type=Path, required=True,
                         help="folder of the slice models that the top's models were timed with")
     arguments = parser.parse_args()
 
     folder = arguments.folder
-    databases = pairs(arguments.database, "--database")
-    signoff_dirs = pairs(arguments.signoff, "--signoff")
+    databases = pairs(arguments.database, "--database", LEVELS)
+    missing = set(LEVELS) - set(databases)
+    if missing:
+        sys.exit(f"manifest: no --database for {', '.join(sorted(missing))}")
+    configurations = {level: level for level in LEVELS}
+    configurations.update(pairs(arguments.configuration, "--configuration", LEVELS))
+    runs = {name: Path(run) for name, run in pairs(arguments.signoff, "--signoff").items()}
+    missing = set(configurations.values()) - set(runs)
+    if missing:
+        sys.exit(f"manifest: no --signoff for {', '.join(sorted(missing))}")
 
     # Commit
     commit = git("rev-parse", "HEAD").strip()
@@ -100,10 +136,11 @@ def main():
     # Databases
     sources = {}
     for level in LEVELS:
-        path = databases[level]
+        path = Path(databases[level])
         if not path.is_file():
             sys.exit(f"manifest: no database {path}")
-        sources[level] = {"database": str(path), "sha256": sha256(path)}
+        sources[level] = {"database": str(path), "sha256": sha256(path),
+                          "configuration": configurations[level]}
     models = {}
     for corner in ("slow", "typical", "fast"):
         path = arguments.slice_models / f"sf_slice_{corner}.lib"
@@ -113,25 +150,19 @@ def main():
     sources["sf_top"]["slice_models"] = models
 
     # Sign-off verdicts
+    verdicts = {name: read_run(run) for name, run in runs.items()}
     signoff = {}
     for level in LEVELS:
-        report_path = signoff_dirs[level] / "report.json"
-        try:
-            report = json.loads(report_path.read_text())
-            verdict = report["verdict"]
-            judged = {name: digest for name, digest in report["inputs"].items()
-                      if name.endswith(f"{level}/6_final.odb")}
-        except (OSError, ValueError, KeyError) as error:
-            sys.exit(f"manifest: can't read the verdict in {report_path}: {error}")
-        if len(judged) != 1:
-            sys.exit(f"manifest: {report_path} names {len(judged)} databases of {level}, not one")
-        judged_digest = next(iter(judged.values()))
+        configuration = configurations[level]
+        run = verdicts[configuration]
         signoff[level] = {
-            "verdict": verdict,
+            "configuration": configuration,
+            "verdict": run["verdict"],
+            "release_run": run["release_run"],
             "report": f"signoff/{level}.report.json",
-            "run": str(signoff_dirs[level]),
-            "judged_database_sha256": judged_digest,
-            "judged_this_database": judged_digest == sources[level]["sha256"],
+            "run": run["run"],
+            "judged_database_sha256": run["judged_database_sha256"],
+            "judged_this_database": run["judged_database_sha256"] == sources[level]["sha256"],
         }
 
     # Views
@@ -149,21 +180,27 @@ def main():
 
     manifest = {
         "design": "sf_top",
+        "release": arguments.release,
         "commit": commit,
         "dirty": bool(changed),
         "changed_files": changed,
         "sources": sources,
         "signoff": signoff,
+        "verdicts": verdicts,
         "extraction": EXTRACTION,
         "views": views,
     }
     (folder / "manifest.json").write_text(json.dumps(manifest, indent=2) + "\n")
 
-    print(f"manifest: {len(views)} views, commit {commit[:12]}{' (dirty)' if changed else ''}")
+    print(f"manifest: release {arguments.release}, {len(views)} views,"
+          f" commit {commit[:12]}{' (dirty)' if changed else ''}")
+    for name, run in verdicts.items():
+        kind = "release run" if run["release_run"] else "NOT a release run"
+        print(f"manifest: {name} SIGNOFF {run['verdict']}, {kind}")
     for level in LEVELS:
         record = signoff[level]
         judged = "this database" if record["judged_this_database"] else "ANOTHER database"
-        print(f"manifest: {level} SIGNOFF {record['verdict']}, judged {judged}")
+        print(f"manifest: {level} from {record['configuration']}, whose run judged {judged}")
 
 
 if __name__ == "__main__":

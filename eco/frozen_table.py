@@ -1,0 +1,25 @@
+#!/usr/bin/env python3
+# =============================================================================
+# eco/frozen_table.py : frozen table of sf_top_eco1 from the ECO's lists
+# =============================================================================
+import sys
+
+removed_path, sinks_path = sys.argv[1:3]
+removed = [line.split()[0].replace("\\", "") for line in open(removed_path) if line.strip()]
+sinks = []
+for line in open(sinks_path):
+    fields = line.split()
+    if fields and fields[0] != "register" and fields[0].replace("\\", "") not in sinks:
+        sinks.append(fields[0].replace("\\", ""))
+
+print("[frozen]")
+print('start  = "build/sf_top/6_final.odb"')
+print('keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]')
+print("except = [")
+names = [f'"{name}"' for name in sinks + removed]
+for index in range(0, len(names), 4):
+    print("    " + ", ".join(names[index:index + 4]) + ("," if index + 4 < len(names) else ""))
+print("]")
+print(f'reason = "the {len(sinks)} fence registers are new sinks of the core clock tree, and the '
+      f'{len(removed)} start gates were left without a load when the changed registers took their '
+      f'new cones, so the ECO removes them (eco/insert.tcl)"')

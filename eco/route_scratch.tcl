@@ -1,0 +1,169 @@
+# =============================================================================
+# route_scratch.tcl : routes listed nets around held special wires
+# =============================================================================
+# Started by eco/route_changed.tcl, which passes ECO_SCRATCH_DEF, ECO_NETS,
+# ECO_WIRES, ECO_DRC, THREADS and the layer and view settings.
+
+source flow/common/libraries.tcl
+source [file join [file dirname [info script]] wire_shapes.tcl]
+set_thread_count $::env(THREADS)
+
+# -----------------------------------------------------------------------------
+# Design from the DEF
+# -----------------------------------------------------------------------------
+# The DEF is read rather than the database: held nets made special in a
+# session read from the .odb crash it.
+read_lef $tech_lef
+foreach lef $cell_lef {
+    read_lef $lef
+}
+read_lef $::env(SLICE_LEF)
+read_def $::env(ECO_SCRATCH_DEF)
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+
+# Clock nets are found by the timer, and only then does the global router
+# keep inner clock nets on the clock layers.
+if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
+    source flow/common/corners.tcl
+    read_liberty -corner slow $::env(SLICE_LIB_SS)
+    read_liberty -corner fast $::env(SLICE_LIB_FF)
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+} else {
+    puts "route_scratch: no SDC, clock nets take the signal layers"
+}
+
+# -----------------------------------------------------------------------------
+# Listed nets
+# -----------------------------------------------------------------------------
+set listed [dict create]
+set channel [open $::env(ECO_NETS)]
+foreach line [split [read $channel] "\n"] {
+    set name [string trim $line]
+    if {$name ne "" && ![string match "#*" $name]} {
+        dict set listed $name 1
+    }
+}
+close $channel
+
+# -----------------------------------------------------------------------------
+# Held nets as special wires
+# -----------------------------------------------------------------------------
+# Every other signal net becomes special with its shapes as special boxes,
+# which both routers take as fixed. The wire type is ROUTED: FIXED regular
+# wires stall the detailed router.
+set held 0
+set held_shapes 0
+set layers [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $listed [$net getName]]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach shape [wire_shapes $wire] {
+            if {[llength $shape] == 3} {
+                lassign $shape via_name x y
+                set via [via_named $tech $block $via_name]
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                lassign $shape layer_name x1 y1 x2 y2
+                if {![dict exists $layers $layer_name]} {
+                    dict set layers $layer_name [$tech findLayer $layer_name]
+                }
+                odb::dbSBox_create $swire [dict get $layers $layer_name] $x1 $y1 $x2 $y2 NONE
+            }
+            incr held_shapes
+        }
+        odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+    incr held
+}
+puts "route_scratch: $held nets held as special wires, $held_shapes shapes"
+
+# -----------------------------------------------------------------------------
+# Global and detailed route
+# -----------------------------------------------------------------------------
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
+global_route -verbose
+
+detailed_route \
+    -output_drc $::env(ECO_DRC) \
+    -drc_report_iter_step 5 \
+    -verbose 1
+
+# -----------------------------------------------------------------------------
+# Routed wires
+# -----------------------------------------------------------------------------
+# One line an operation, by layer, via and rule name, so that the wires
+# can be rebuilt in the patched database. Junction values are the
+# decoder's ids of earlier points and vias.
+set channel [open $::env(ECO_WIRES) w]
+dict for {name -} $listed {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    puts $channel [list net $name]
+    set patches [wire_patches $wire]
+    set patch 0
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch -- $op {
+            0 {
+                set layer_name [[$decoder getLayer] getName]
+                set line [list path $layer_name [$decoder getWireType] $layer_name]
+                if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
+                    $decoder next
+                    lappend line [[[$decoder getRule] getNonDefaultRule] getName]
+                }
+                puts $channel $line
+            }
+            1 {
+                set line [list junction [$decoder getJunctionValue] [$decoder getWireType] \
+                    [[$decoder getLayer] getName]]
+                if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
+                    $decoder next
+                    lappend line [[[$decoder getRule] getNonDefaultRule] getName]
+                }
+                puts $channel $line
+            }
+            4 {
+                puts $channel [list point {*}[$decoder getPoint] [$decoder getJunctionId]]
+            }
+            5 {
+                puts $channel [list point_ext {*}[$decoder getPoint_ext] [$decoder getJunctionId]]
+            }
+            6 {
+                puts $channel [list via [[$decoder getVia] getName] [$decoder getJunctionId]]
+            }
+            7 {
+                puts $channel [list tech_via [[$decoder getTechVia] getName] [$decoder getJunctionId]]
+            }
+            8 {
+                puts $channel [list rect {*}[lindex $patches $patch]]
+                incr patch
+            }
+            9 - 10 {}
+            default {
+                close $channel
+                error "route_scratch: net $name has wire operation $op, which is not copied"
+            }
+        }
+    }
+}
+close $channel
+
+# Shapes of the routed nets, which the patched database must match
+set signatures [dict create]
+dict for {name -} $listed {
+    dict set signatures $name [net_signature [$block findNet $name]]
+}
+write_signatures $signatures $::env(ECO_WIRES).sig
