@@ -30,6 +30,7 @@ INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\($")
 PIN = re.compile(r"^\s*\.(\w+)\((.*?)\)\s*,?\s*(\);)?\s*$")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 PATTERNS = 65536
+MARGIN = 256
 MASK = (1 << PATTERNS) - 1
 
 
@@ -207,8 +208,8 @@ class Netlist:
         self.value[net] = value
         return value
 
-    def cone(self, net, gates):
-        if self.leaf(net) is not None:
+    def cone(self, net, gates, reused):
+        if self.leaf(net) is not None or net in reused:
             return
         name, _ = self.driver[net]
         if name in gates:
@@ -217,7 +218,7 @@ class Netlist:
         cell = self.cells[name]
         for pin, input_net in cell["pins"].items():
             if not is_output(cell["master"], pin):
-                self.cone(input_net, gates)
+                self.cone(input_net, gates, reused)
 
     def endpoints(self):
         """Endpoint key -> (cell, pin, net)."""
@@ -293,10 +294,38 @@ def main():
             changed.append(key)
     removed = sorted(set(old_endpoints) - set(new_endpoints))
 
+    # A net of a changed cone whose function a 1.0 gate already computes is
+    # taken from that gate's output, so the cone stops there and the 1.0
+    # logic behind it stays. Functions that are nearly constant over the
+    # patterns are never matched, since a rare difference could hide there.
+    old_functions = {}
+    for net, (name, pin) in old.driver.items():
+        cell = old.cells[name]
+        if cell["master"] == "sf_slice" or SEQUENTIAL.match(cell["master"]):
+            continue
+        value = old.signature(net)
+        if MARGIN < bin(value).count("1") < PATTERNS - MARGIN:
+            old_functions.setdefault(value, (name, pin))
+    reused = {}
+    for key in changed:
+        net = new_endpoints[key][2]
+        stack = [net]
+        while stack:
+            net = stack.pop()
+            if new.leaf(net) is not None or net in reused:
+                continue
+            if new.signature(net) in old_functions:
+                reused[net] = old_functions[new.signature(net)]
+                continue
+            name, _ = new.driver[net]
+            cell = new.cells[name]
+            stack.extend(input_net for pin, input_net in cell["pins"].items()
+                         if not is_output(cell["master"], pin))
+
     # Cones of the changed endpoints, in the patched netlist
     gates = set()
     for key in changed:
-        new.cone(new_endpoints[key][2], gates)
+        new.cone(new_endpoints[key][2], gates, reused)
     new_registers = sorted({base(new_endpoints[key][0]) for key in added
                             if base(new_endpoints[key][0] or "") not in renamed
                             if new_endpoints[key][0] and SEQUENTIAL.match(new.cells[new_endpoints[key][0]]["master"])})
@@ -306,6 +335,9 @@ def main():
     nets = {}
 
     def reference(net):
+        if net in reused:
+            name, pin = reused[net]
+            return f"g {name} {pin}"
         leaf = new.leaf(net)
         if leaf is not None:
             if leaf.startswith("q ") and leaf.split()[1] in new_registers:
@@ -358,6 +390,7 @@ def main():
         handle.write(f"registers_renamed {len(renamed)}\n")
         handle.write(f"cone_gates {len(gates)}\n")
         handle.write(f"cone_nets {len(nets)}\n")
+        handle.write(f"nets_reused {len(reused)}\n")
         for key in changed:
             handle.write(f"changed {key}\n")
         for key in removed:

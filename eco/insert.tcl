@@ -89,8 +89,12 @@ proc net_of {reference} {
         p {
             set net [[$block findBTerm $first] getNet]
         }
-        b {
-            set net [[[$block findInst [db_name $first]] findITerm $second] getNet]
+        b - g {
+            set inst [$block findInst [db_name $first]]
+            if {$inst eq "NULL"} {
+                error "eco: $first is not in the start database"
+            }
+            set net [[$inst findITerm $second] getNet]
         }
         default {
             error "eco: no rule for the reference $reference"
