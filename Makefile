@@ -344,6 +344,7 @@ own_faults: slice_final
 	tests/clock_report_fault.sh $(SLICE)/4_cts.odb
 	tests/flat_timing_fault.sh $(TOP_FINAL_V) $(TOP_FINAL_SPEF)
 	tests/sync_chain_fault.sh $(TOP)
+	tests/eco_start_fault.sh $(TOP)/6_final.def $(SLICE)/6_final.def
 
 # -----------------------------------------------------------------------------
 # Everything

@@ -262,3 +262,93 @@ plan's findings.
        ``synchronizers_unscanned`` fails when one is in a chain.
      - r14 placement; ``make check_floorplan_top``;
        ``tests/sync_chain_fault.sh``
+
+3 Release 1.1 findings
+======================
+
+The plan for release 1.1 (the slice fence, made as an ECO on the signed-off
+top) was reviewed in the same way before its work began. Each row below
+gives the failing case, the fix and the test or run that covers it. The
+ECO itself is described in the release 1.1 ECO document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - The only ECO routing of 1.0 destroys the changed nets' wires and
+       runs the detailed router, which then goes over the whole top from
+       its guides; in r14 one hold buffer did this and left 703 M1 and M2
+       markers. About a hundred nets change for the fence, and a whole
+       re-route would also move the clock wires on which the 1.0
+       clock-balance swaps were chosen, against 5.8 ps of skew margin.
+     - high
+     - Only the nets whose pins changed are routed, in a scratch session in
+       which every other net is a special net with its own shapes, and
+       their wires are copied back (``eco/route_changed.tcl``). The stage
+       fails on a router marker, on an open or unrouted listed net and on
+       any held net whose shapes changed. The ECO has its own scripts, and
+       the 1.0 scripts in the keys of 1.0's stages are not edited.
+       ``nets_rerouted`` is a goal of ``sf_top_eco1``, bounded by the nets
+       that the cone can change. A first trial left 13 shorts against held
+       M2 wires over new cells; new cells now take only sites that no held
+       M1 or M2 wire or via crosses.
+     - r18 (256 nets routed, 0 markers, no held net changed, flat skew
+       94.2 ps before and after); r19; the frozen check and goals of
+       ``sf_top_eco1``
+   * - E2
+     - Replacing the cone of ``response_data`` bits leaves 1.0 gates
+       without a load; sweeping them fails "no start cell removed", and
+       keeping them leaves cells that serve no function. The new flops are
+       not start cells, so exceptions naming them under placement match
+       nothing and fail as listed but unused.
+     - medium
+     - The frozen table keeps ports, pins, pin order, outline, placement
+       and clock tree. Its exceptions are the 8 new registers (new sinks of
+       the clock tree) and the 58 removed 1.0 gates (placement), with their
+       reason, written by ``eco/frozen_table.py`` from the ECO's own lists;
+       ``cells_removed`` is bounded by that list and ``cells_moved`` is 0.
+     - frozen check and goals of ``sf_top_eco1`` (r18, r19)
+   * - E3
+     - Fence bits in ``CONTROL`` would break the 1.0 ring case, which
+       writes all ones to ``CONTROL`` and expects 0x3, and would fence
+       every slice for 1.0 software that writes ones into reserved bits.
+     - medium
+     - The fence is its own register, ``FENCE`` at 0x01, which 1.0 left
+       unlisted and which reads 0 after reset; ``CONTROL`` keeps its 1.0
+       meaning.
+     - the 1.0 ``ring`` run passing unchanged on the patched bench; the
+       ``fence`` and ``fence_reset`` runs
+   * - E4
+     - make may not rebuild the 1.0 start: the top's detailed routing
+       differed between r14 and r16, giving other clock-balance swaps and
+       figures, and an ECO on such a rebuild starts from a layout that no
+       release run signed off, which the frozen check cannot see because
+       it compares only with that rebuild.
+     - medium
+     - ``eco/starts.txt`` records the SHA-256 of the final DEF of both
+       levels for each start that a release run signed off, and the ECO's
+       start check stops the chain on any other pair. The difference was
+       traced to the top's clock-tree stage, which did not repeat itself
+       on one machine (r19); it is not removed, because that would change
+       the 1.0 scripts and their signed-off layout.
+     - ``tests/eco_start_fault.sh`` (``make own_faults``); r19, where the
+       check stopped the chain on the rebuilt start before it was recorded
+   * - E5
+     - Eight new flops and about 25 um of branch on one 10-sink leaf add
+       about 8 fF, and the smallest tree buffer then arrives about 11 ps
+       later at SS; on the latest top leaf (447.9 ps) that gives 100.8 ps
+       of skew.
+     - medium
+     - At most two new registers go on a leaf, and only on leaves whose
+       latest arrival is at least 20 ps under the block's latest sink. The
+       flat clock check runs on the ECO's database before sign-off
+       (``make clock_flat_eco1``), and the clock-balance stage is to run
+       again if the skew is above 95 ps.
+     - ``clock_flat_eco1`` in ``make signoff`` (r18: 94.2 ps, insertion
+       452.8 ps); r19

@@ -1,0 +1,133 @@
+.. ============================================================================
+.. r18_fence_eco.rst : slice fence ECO trials on the r17 top
+.. ============================================================================
+
+=========================================================
+Run r18: slice fence ECO on the signed-off top of r17
+=========================================================
+
+What ran
+========
+
+The ECO chain of release 1.1 (``eco/layout.mk``) was developed and run on
+the final databases of the release run r17, whose top and slice DEFs are
+the start recorded in ``eco/starts.txt``. Three trials decided its form.
+Each ran ``make eco`` stage by stage at ``THREADS=8`` and 14 routing
+threads, on the machine of r16 and r17, beside other runs. The sign-off
+trials ran ``signoff run signoff/sf_top_eco1.toml --release`` into a
+folder of their own.
+
+Trial 1: shorts under held wires
+================================
+
+The first insertion took every changed cone whole from the patched
+netlist: 187 gates, 8 registers and 8 repeaters added, 68 start gates
+removed, 314 nets to route. The new cells were legalized by
+``detailed_placement`` with every start cell locked, in fillers removed
+from a window around each new cell. The router of the changed nets then
+stopped improving:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 765.
+    [INFO DRT-0199]   Number of violations = 180.
+    ...
+    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0195] Start 17th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 36.
+
+It was stopped at the 18th pass. A held M2 wire over a new cell's pins is
+fixed for the router, so a short against it cannot be cleared; the same
+case was met on a test copy (``violation type: Short, srcs: net:_00202_
+net:eco_net_0 ... on Layer M2``). The fix: fillers are removed only on
+sites that no held wire on M1 or M2, nor a via onto them, crosses within
+50 nm, and each new cell takes the nearest free run of such sites, so that
+the placer cannot put it elsewhere. With that, the same 314 nets routed
+with 0 markers in 465 s and no held net changed.
+
+Trial 2: the copied reset mux
+=============================
+
+The final stage of trial 1's database read func setup +67.9 ps (SS) and
+hold +12.2 ps (FF), but the sign-off trial failed its electrical check:
+
+::
+
+    fail slew/func/SS: 3 pins over; worst eco1_gate_6/A1 0.4651 ns (at most 0.32),
+         _14022_/A1 0.3812 ns (at most 0.32)
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+
+The fence registers are reset by the core reset, so their cones reached
+back through the core reset's test-mode mux to the ``rst_n`` and
+``test_mode`` ports. The copied mux loaded the synchronizer's output
+beside the 1.0 mux (``_14022_``) with a long wire, and put a gate on the
+``rst_n`` port without a buffer. The fix: a net of a changed cone whose
+function a 1.0 gate already computes, by the same random simulation that
+finds the changed endpoints, is taken from that gate's output, and the
+cone stops there. Functions that are nearly constant over the 65,536
+patterns are never matched, and the sign-off equivalence check proves the
+result.
+
+Trial 3: the ECO as it stands
+=============================
+
+The cone comparison found exactly the intended change: 32 changed
+endpoints (the 16 enable registers beside the slices, ``response_data``
+bits 7:0 and the 8 new fence registers), 6 registers renamed by synthesis
+(``u_ring_node.request_data_low[7:2]``, now ``request_control[7:2]``), and
+32 cone nets taken from 1.0 gates. The stages gave:
+
+::
+
+    eco: 138 gates and 8 registers added, 24 endpoints reconnected
+    eco: 58 start cells removed, left without a load
+    eco: 8 repeaters added
+    eco: 1069 fillers removed under the new cells' windows
+    eco: 154 cells added, 58 removed, 256 nets to route
+    route_changed: scratch session took 299 s
+    nets_rerouted 256
+    held_nets_changed 0
+    route_changed: PASS
+
+Each new register hung on a leaf whose latest flat arrival was 423.6 to
+425.8 ps, two on each of four leaves, against the block's latest sink at
+452.7 ps, and all eight entered chain 1 ahead of ``u_regs.dec_sent_q``.
+The flat clock check on the ECO's database read a skew of 94.2 ps, so the
+clock-balance stage was not run again.
+
+The bounds in ``signoff/sf_top_eco1.toml`` come from this cone: 138 cone
+gates, 8 registers and at most 3 repeaters on each of the 8 fence bits
+give 170 cells added; the 58 listed gates are the cells removed; the nets
+are the 154 new ones (cone, register outputs and repeaters), the 84 nets
+at the cone's leaves, the 24 nets that the changed endpoints left, 8 clock
+leaves and 8 scan inputs, 278 in all.
+
+Before and after
+================
+
+The table compares the 1.0 top of r17 with the three trials.
+
+=============================  =============  ============  =============  =============
+Figure                         r17 top        Trial 1       Trial 2        Trial 3
+=============================  =============  ============  =============  =============
+cells added                    --             203           203            154
+start cells removed            --             68            68             58
+start cells resized, moved     --             0, 0          0, 0           0, 0
+nets routed again              --             314           314            256
+router markers                 0              13, stopped   0              0
+held nets changed              --             --            0              0
+func setup, SS (final stage)   +69.5 ps       --            +67.9 ps       +68.1 ps
+func hold, SS and FF           +28.8, +12.3   --            +28.5, +12.2   +30.4, +12.1
+shift hold, FF                 +13.6 ps       --            +13.4 ps       +13.4 ps
+flat skew, insertion (ps)      94.2, 452.7    --            94.2, 452.7    94.2, 452.8
+sign-off electrical            PASS           --            FAIL           PASS
+routing time                   --             stopped       465 s          323 s
+=============================  =============  ============  =============  =============
+
+What was not checked
+====================
+
+Timing was read from the final stage and the sign-off trials; no repair
+ran, since nothing was short. The sign-off trials ran on the working
+checkout's build, not from a clean checkout; the release run r19 does
+that.
