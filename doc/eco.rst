@@ -32,7 +32,8 @@ start check                the rebuilt 1.0 start against the signed-off
                            starts (section 2)
 insertion                  changed cones, dead gates, places, repeaters,
                            clock leaves and scan (sections 3 to 5)
-routing                    only the nets whose pins changed (section 6)
+routing                    only the nets whose pins changed, and held nets
+                           that the rule check names beside them (section 6)
 final                      the 1.0 top's fill, extraction and report scripts
 GDS, picture               as for the 1.0 top
 =========================  ===================================================
@@ -127,7 +128,20 @@ as text, and the first session rebuilds them in the patched database with
 ``dbWireEncoder``; the held nets of the patched database are never
 touched.
 
-The stage fails on any of the conditions in the table below, after
+The scratch router keeps the normal spacing to a special wire but not the
+corner spacing of M2 and M3, so the routed database is checked again by
+the router's own rule check (``drt::check_drc``) around the routed nets
+(``eco/spacing_check.tcl``). The check session first drops every cell,
+wire and special wire more than one 5 um square away from a routed net's
+shapes, because on the whole top it needs about 16 GB, and it counts only
+markers that name a routed net; markers between held nets alone come from
+the dropped surroundings. A held net that such a marker names is added to
+the list, and the routing is made again from the unrouted database, for
+at most six rounds (``eco/route_eco.sh``). So a held net beside a new
+wire may be routed again, and ``eco_routed_nets.txt`` lists every net
+that was.
+
+Each routing fails on any of the conditions in the table below, after
 printing all of them.
 
 ==============================  ===============================================
@@ -143,7 +157,7 @@ router markers                  the router's report lists any violation
 antennas                        ``check_antennas`` finds a net
 held nets                       a net not listed differs, read back from the
                                 written .odb
-count                           the nets changed differ from the nets routed
+count                           more nets changed than were routed
 ==============================  ===============================================
 
 A net's record is its rule name, shape count and a CRC of its sorted

@@ -70,17 +70,18 @@ eco_insert: $(ECO)/insert.$(ECO_INSERT_KEY).done
 # Only the nets whose pins changed are routed, in a scratch session in
 # which every other net is held as special wiring, and their wires are
 # copied back (eco/route_changed.tcl). The stage fails on any router
-# marker and on any held net whose wiring changed.
+# marker and on any held net whose wiring changed. The scratch router
+# keeps no corner spacing to the held wires, so the rules are checked
+# again around the routed nets, and a held net that a marker names is
+# routed too in a further round (eco/route_eco.sh).
 ECO_ROUTE_KEY := $(call key,$(ECO_INSERT_KEY) $(TOP_LAYERS) $(TOP_ROUTE_THREADS), \
-                   eco/route_changed.tcl eco/route_scratch.tcl eco/wire_shapes.tcl eco/wire_signatures.tcl \
-                   $(COMMON_TCL))
+                   eco/route_eco.sh eco/route_changed.tcl eco/route_scratch.tcl eco/wire_shapes.tcl \
+                   eco/wire_signatures.tcl eco/spacing_check.tcl $(COMMON_TCL))
 
 $(ECO)/route.$(ECO_ROUTE_KEY).done: $(ECO)/insert.$(ECO_INSERT_KEY).done
 	$(call run_stage,sf_top_eco1 routing of the changed nets,$(ECO)/logs/5_2_route.log,$(ECO)/route, \
-	  THREADS=$(TOP_ROUTE_THREADS) ECO_DB=$(ECO)/5_1_insert.odb ECO_NETS=$(ECO)/eco_route_nets.txt \
-	  ECO_ODB_OUT=$(ECO)/5_2_route.odb ECO_DEF_OUT=$(ECO)/5_2_route.def ECO_WORK=$(ECO)/route_work \
-	  $(TOP_LAYERS) $(TOP_VIEWS) openroad -no_init -exit eco/route_changed.tcl)
-	@grep -E "^(nets_rerouted|nets_changed|held_nets_changed|route_changed: PASS)" $(ECO)/logs/5_2_route.log
+	  THREADS=$(TOP_ROUTE_THREADS) $(TOP_LAYERS) $(TOP_VIEWS) eco/route_eco.sh $(ECO))
+	@grep -E "^(route_eco|nets_rerouted|held_nets_changed|spacing_markers)" $(ECO)/logs/5_2_route.log
 
 # -----------------------------------------------------------------------------
 # Final database, parasitics and timing

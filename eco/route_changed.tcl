@@ -245,7 +245,9 @@ puts "held_nets_changed [llength $held_changed]"
 if {[llength $held_changed]} {
     lappend failures "[llength $held_changed] held nets changed: [lrange $held_changed 0 9]"
 }
-if {$changed != $rerouted} {
+# A routed net may come back with the wires it had, so fewer may change,
+# never more.
+if {$changed > $rerouted} {
     lappend failures "$changed nets changed against $rerouted routed"
 }
 

@@ -197,7 +197,9 @@ reason = "the 8 fence registers are new sinks of the core clock tree, and the 58
 # runs/r18_fence_eco.rst): 138 cone gates, 8 fence registers and at most
 # 3 repeaters on each fence bit (500 um at one repeater each 150 um); the
 # 58 listed gates; no start cell moved; 154 new nets, 84 nets at the
-# cone's leaves, 24 endpoint nets, 8 clock leaves and 8 scan inputs.
+# cone's leaves, 24 endpoint nets, 8 clock leaves and 8 scan inputs, 278
+# nets, and a third more (93) for held nets beside new wires that the
+# rule check of the routing stage names, which the cone does not bound.
 [[goal]]
 figure = "cells_added"
 max = 170
@@ -212,4 +214,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 278
+max = 371
