@@ -311,8 +311,13 @@ ECO itself is described in the release 1.1 ECO document.
      - The frozen table keeps ports, pins, pin order, outline, placement
        and clock tree. Its exceptions are the 8 new registers (new sinks of
        the clock tree) and the 58 removed 1.0 gates (placement), with their
-       reason, written by ``eco/frozen_table.py`` from the ECO's own lists;
-       ``cells_removed`` is bounded by that list and ``cells_moved`` is 0.
+       reason, written by ``eco/frozen_table.py`` from the ECO's own lists.
+       One repair buffer among them is named differently on each
+       signed-off start, so there is one table for each start
+       (``signoff/sf_top_eco1.frozen_r17.toml``, ``..._r19.toml``), make
+       passes the start that its start check found, and the insertion
+       stage fails when its lists differ from that table.
+       ``cells_removed`` is bounded by the list and ``cells_moved`` is 0.
      - frozen check and goals of ``sf_top_eco1`` (r18, r19)
    * - E3
      - Fence bits in ``CONTROL`` would break the 1.0 ring case, which

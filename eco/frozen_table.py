@@ -4,7 +4,7 @@
 # =============================================================================
 import sys
 
-removed_path, sinks_path = sys.argv[1:3]
+removed_path, sinks_path, run = sys.argv[1:4]
 removed = [line.split()[0].replace("\\", "") for line in open(removed_path) if line.strip()]
 sinks = []
 for line in open(sinks_path):
@@ -12,6 +12,9 @@ for line in open(sinks_path):
     if fields and fields[0] != "register" and fields[0].replace("\\", "") not in sinks:
         sinks.append(fields[0].replace("\\", ""))
 
+print(f"# Frozen table of sf_top_eco1 on the 1.0 start of release run {run}, written by")
+print("# eco/frozen_table.py from the ECO's lists of removed gates and new clock sinks")
+print()
 print("[frozen]")
 print('start  = "build/sf_top/6_final.odb"')
 print('keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]')

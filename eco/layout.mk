@@ -16,7 +16,8 @@ ECO_SYNTH_KEY  := $(call key,sf_top $(PERIOD_PS) sf_slice $(TOP_RTL) $(YOSYS_VER
 ECO_START_KEY  := $(call key,$(TOP_FINAL_KEY) $(SLICE_FINAL_KEY), \
                     eco/check_start.sh eco/starts.txt)
 ECO_INSERT_KEY := $(call key,$(ECO_SYNTH_KEY) $(ECO_START_KEY) $(TOP_CLOCK_KEY) $(THREADS), \
-                    eco/cone_patch.py eco/insert.tcl $(COMMON_TCL))
+                    eco/cone_patch.py eco/insert.tcl eco/frozen_table.py $(COMMON_TCL) \
+                    $(wildcard signoff/sf_top_eco1.frozen_*.toml))
 
 # -----------------------------------------------------------------------------
 # Resynthesis of the patched top
@@ -46,7 +47,9 @@ $(ECO)/start.$(ECO_START_KEY).done: $(TOP)/final.$(TOP_FINAL_KEY).done $(SLICE)/
 # -----------------------------------------------------------------------------
 # The changed registers' cones, from the two netlists, go into the routed
 # 1.0 top; the new cells are placed with every start cell locked, hung on
-# clock leaves and stitched into the chains. Nothing is routed yet.
+# clock leaves and stitched into the chains. Nothing is routed yet. The
+# stage fails when the gates it removed or the sinks it added are not
+# those of the committed frozen table for its start.
 TOP_CLOCK_ROUND = $(shell sed -n -E 's/^round ([0-9]+) applied.*/\1/p' $(TOP)/clock_balance.rpt)
 
 $(ECO)/insert.$(ECO_INSERT_KEY).done: $(ECO)/synth.$(ECO_SYNTH_KEY).done $(ECO)/start.$(ECO_START_KEY).done \
@@ -56,7 +59,10 @@ $(ECO)/insert.$(ECO_INSERT_KEY).done: $(ECO)/synth.$(ECO_SYNTH_KEY).done $(ECO)/
 	      $(ECO)/cone_summary.txt $(ECO_LIBERTY) && \
 	    START=$(TOP)/6_final.odb PATCH=$(ECO)/cone_patch.tcl THREADS=$(THREADS) OUT_DIR=$(ECO) \
 	      SINKS=$(TOP)/clock_balance/round_$(TOP_CLOCK_ROUND).sinks SCAN_ORDER=$(TOP)/scan_order.txt \
-	      openroad -no_init -exit eco/insert.tcl; })
+	      openroad -no_init -exit eco/insert.tcl && \
+	    run=$$(sed -n 's/^check_start: PASS, the start of release run //p' $(ECO)/logs/0_start.log) && \
+	    $(PYTHON) eco/frozen_table.py $(ECO)/eco_removed.txt $(ECO)/eco_sinks.txt $$run \
+	      | diff - signoff/sf_top_eco1.frozen_$$run.toml; })
 	@grep -E "^eco: " $(ECO)/logs/5_1_insert.log
 
 .PHONY: eco_synth eco_start eco_insert

@@ -11,7 +11,7 @@ What ran
 
 The ECO chain of release 1.1 (``eco/layout.mk``) was developed and run on
 the final databases of the release run r17, whose top and slice DEFs are
-the start recorded in ``eco/starts.txt``. Three trials decided its form.
+the start recorded in ``eco/starts.txt``. Four trials decided its form.
 Each ran ``make eco`` stage by stage at ``THREADS=8`` and 14 routing
 threads, on the machine of r16 and r17, beside other runs. The sign-off
 trials ran ``signoff run signoff/sf_top_eco1.toml --release`` into a
@@ -100,7 +100,43 @@ gates, 8 registers and at most 3 repeaters on each of the 8 fence bits
 give 170 cells added; the 58 listed gates are the cells removed; the nets
 are the 154 new ones (cone, register outputs and repeaters), the 84 nets
 at the cone's leaves, the 24 nets that the changed endpoints left, 8 clock
-leaves and 8 scan inputs, 278 in all.
+leaves and 8 scan inputs, 278 in all. The held nets that the routing
+stage's rule check names (trial 4) are not bounded by the cone; the goal
+allows a third more, 371.
+
+Trial 4: corner spacing to held wires
+======================================
+
+The sign-off trial of trial 3's database passed equivalence, the frozen
+table, the goals' inputs, slack, electrical, grid, power, IR drop and
+crossings, but failed its routing check:
+
+::
+
+    fail rules/Corner_Spacing/M2: 11 ... _00277_ and _10938_ at 49.633 124.605 um ...
+    fail rules/Corner_Spacing/M3: 28 ... _00230_ and _10696_ at 45.315 119.550 um ...
+
+Every one of the 39 markers lies between a routed net and a held net. The
+scratch router keeps the normal spacing to a special wire but not the
+corner spacing of M2 and M3 (0.02 um from a convex corner). The routing
+stage now runs the router's own rule check, ``drt::check_drc``, around
+the routed nets. On the whole top it took 18.7 GB and was stopped by the
+kernel; with the cells, wires and special wires outside 5 um squares
+around the routed nets dropped from the session it takes 9.7 GB and
+1.5 minutes, and it found the same 39 markers among the ones that name a
+routed net. Three ways to clear them were tried:
+
+- a blockage, 60 nm wider than each marker, in the next scratch session:
+  the router then left 33 markers, shorts between the blockages and the
+  held wires and pins they overlapped, and was stopped;
+- a pad of held metal on each marker's box: the router left one short
+  that it could not clear (``_00729_`` and ``net3401`` on M2) and was
+  stopped;
+- the held net that a marker names routed too, in a further round from
+  the unrouted database: 39 markers after the first round and 26 after
+  the second. This is the stage as it stands, with at most six rounds; it
+  routes some held nets beside the new wires again, and
+  ``eco_routed_nets.txt`` lists them.
 
 Before and after
 ================
@@ -121,6 +157,7 @@ func hold, SS and FF           +28.8, +12.3   --            +28.5, +12.2   +30.4
 shift hold, FF                 +13.6 ps       --            +13.4 ps       +13.4 ps
 flat skew, insertion (ps)      94.2, 452.7    --            94.2, 452.7    94.2, 452.8
 sign-off electrical            PASS           --            FAIL           PASS
+sign-off routing               PASS           --            --             FAIL, 39
 routing time                   --             stopped       465 s          323 s
 =============================  =============  ============  =============  =============
 
@@ -129,5 +166,5 @@ What was not checked
 
 Timing was read from the final stage and the sign-off trials; no repair
 ran, since nothing was short. The sign-off trials ran on the working
-checkout's build, not from a clean checkout; the release run r19 does
-that.
+checkout's build, not from a clean checkout, and were stopped once a
+failure was known; the release run r19 ran the stage as it stands.

@@ -31,8 +31,13 @@ run_level() {
   rm -f "$folder/$name.log" "$folder/$name.rc"
   echo "== signoff $name"
   # SIGNOFF_FLAGS adds flags to each level's run: --release for the release run.
+  # The ECO'd top is judged against the 1.0 start that its start check found.
+  local vars=()
+  if [ "$name" = sf_top_eco1 ]; then
+    vars=(-D "start=$(sed -n 's/^check_start: PASS, the start of release run //p' "$build/sf_top_eco1/logs/0_start.log" 2>/dev/null)")
+  fi
   # shellcheck disable=SC2086
-  signoff run "signoff/$name.toml" --out "$folder/$name" -j "${THREADS:-8}" ${SIGNOFF_FLAGS:-} > "$folder/$name.log" 2>&1
+  signoff run "signoff/$name.toml" "${vars[@]}" --out "$folder/$name" -j "${THREADS:-8}" ${SIGNOFF_FLAGS:-} > "$folder/$name.log" 2>&1
   echo $? > "$folder/$name.rc"
   echo "   $(judge_run "$name" "$folder" | tr '\t' ' ')"
 }
