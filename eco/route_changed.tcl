@@ -198,7 +198,9 @@ if {![file exists $drc_report]} {
     close $channel
 }
 puts "router_markers $markers"
-if {$markers > 0} {
+# ECO_ROUND_MARKERS set: a round of eco/route_eco.sh, whose rule check
+# reads the markers and routes the held nets they name in the next round
+if {$markers > 0 && ![info exists ::env(ECO_ROUND_MARKERS)]} {
     lappend failures "$markers router markers, see $drc_report"
 }
 
