@@ -92,9 +92,12 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
 global_route -verbose
 
+# A marker against a held wire cannot be cleared by more passes, and the
+# rule check's next round routes that wire too, so the passes stop at 24.
 detailed_route \
     -output_drc $::env(ECO_DRC) \
     -drc_report_iter_step 5 \
+    -droute_end_iter 24 \
     -verbose 1
 
 # -----------------------------------------------------------------------------
