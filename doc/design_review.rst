@@ -297,10 +297,14 @@ ECO itself is described in the release 1.1 ECO document.
        ``nets_rerouted`` is a goal of ``sf_top_eco1``, bounded by the nets
        that the cone can change. A first trial left 13 shorts against held
        M2 wires over new cells; new cells now take only sites that no held
-       M1 or M2 wire or via crosses.
-     - r18 (256 nets routed, 0 markers, no held net changed, flat skew
-       94.2 ps before and after); r19; the frozen check and goals of
-       ``sf_top_eco1``
+       M1 or M2 wire or via crosses. The scratch router keeps no corner
+       spacing to a held wire and cannot move one that blocks a pin, so a
+       rule check around the routed nets names such held nets, and a
+       further round routes them too; the goal allows a third more nets
+       than the cone gives for them.
+     - r18 (256 nets routed, no held net changed, flat skew 94.2 ps before
+       and after, then 39 corner-spacing markers at sign-off); r19; the
+       frozen check and goals of ``sf_top_eco1``
    * - E2
      - Replacing the cone of ``response_data`` bits leaves 1.0 gates
        without a load; sweeping them fails "no start cell removed", and

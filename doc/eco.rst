@@ -135,9 +135,13 @@ the router's own rule check (``drt::check_drc``) around the routed nets
 wire and special wire more than one 5 um square away from a routed net's
 shapes, because on the whole top it needs about 16 GB, and it counts only
 markers that name a routed net; markers between held nets alone come from
-the dropped surroundings. A held net that such a marker names is added to
-the list, and the routing is made again from the unrouted database, for
-at most six rounds (``eco/route_eco.sh``). So a held net beside a new
+the dropped surroundings. The router cannot move a held wire that
+blocks a routed net's pin either, and leaves markers there. Within a
+round its markers therefore do not fail the routing; the rule check reads
+them like any other. A held net that a marker names is added to the list,
+and the routing is made again from the unrouted database, for at most six
+rounds (``eco/route_eco.sh``), with the router's passes stopped at 24,
+since more passes cannot clear a marker against a held wire. So a held net beside a new
 wire may be routed again, and ``eco_routed_nets.txt`` lists every net
 that was.
 
@@ -154,6 +158,7 @@ unrouted                        a listed net with two or more pins has no wire
 open                            a pin of a listed net is not joined to the
                                 others (boxes on one layer that touch join)
 router markers                  the router's report lists any violation
+                                (outside a round of ``eco/route_eco.sh``)
 antennas                        ``check_antennas`` finds a net
 held nets                       a net not listed differs, read back from the
                                 written .odb

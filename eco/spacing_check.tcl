@@ -115,13 +115,15 @@ drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
 
 # Only markers on a routed net count. The dropped surroundings leave
 # markers between held nets alone, which the 1.0 top does not have. The
-# held nets that a counted marker names are written to ECO_NEIGHBOURS.
+# held nets that a counted marker names are written to ECO_NEIGHBOURS, and
+# all its nets to ECO_MARKED.
 set channel [open $::env(ECO_MARKERS).all]
 set text [read $channel]
 close $channel
 set markers 0
 set counted [open $::env(ECO_MARKERS) w]
 set neighbours [dict create]
+set marker_nets [dict create]
 foreach {all type sources x0 y0 x1 y1 layer} [regexp -all -inline \
         {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
     set ours 0
@@ -138,10 +140,10 @@ foreach {all type sources x0 y0 x1 y1 layer} [regexp -all -inline \
     incr markers
     puts $counted $all
     foreach source $sources {
-        set name [string range $source 4 end]
-        if {![string match net:* $source] || [dict exists $routed $name]} {
+        if {![string match net:* $source]} {
             continue
         }
+        set name [string range $source 4 end]
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             set net [$block findNet [string map {[ \\[ ] \\]} $name]]
@@ -149,11 +151,18 @@ foreach {all type sources x0 y0 x1 y1 layer} [regexp -all -inline \
         if {$net eq "NULL"} {
             error "spacing_check: marker names $name, which is not in the design"
         }
-        dict set neighbours [$net getName] 1
+        dict set marker_nets [$net getName] 1
+        if {![dict exists $routed [$net getName]]} {
+            dict set neighbours [$net getName] 1
+        }
     }
 }
 close $counted
-set channel [open $::env(ECO_NEIGHBOURS) w]
-puts -nonewline $channel [join [lsort [dict keys $neighbours]] "\n"]
-close $channel
+foreach {variable names} [list ECO_NEIGHBOURS $neighbours ECO_MARKED $marker_nets] {
+    if {[info exists ::env($variable)]} {
+        set channel [open $::env($variable) w]
+        puts -nonewline $channel [join [lsort [dict keys $names]] "\n"]
+        close $channel
+    }
+}
 puts "spacing_markers $markers"
