@@ -303,8 +303,10 @@ ECO itself is described in the release 1.1 ECO document.
        further round routes them too; the goal allows a third more nets
        than the cone gives for them.
      - r18 (256 nets routed, no held net changed, flat skew 94.2 ps before
-       and after, then 39 corner-spacing markers at sign-off); r19; the
-       frozen check and goals of ``sf_top_eco1``
+       and after, then 39 corner-spacing markers at sign-off); r19 (rounds
+       at 56 and 31 markers, not finished); the frozen check and goals of
+       ``sf_top_eco1``. Open: the markers are not yet cleared, so release
+       1.1 is not signed off
    * - E2
      - Replacing the cone of ``response_data`` bits leaves 1.0 gates
        without a load; sweeping them fails "no start cell removed", and
@@ -322,7 +324,8 @@ ECO itself is described in the release 1.1 ECO document.
        passes the start that its start check found, and the insertion
        stage fails when its lists differ from that table.
        ``cells_removed`` is bounded by the list and ``cells_moved`` is 0.
-     - frozen check and goals of ``sf_top_eco1`` (r18, r19)
+     - frozen check of ``sf_top_eco1`` (r18: 7 of 7 items; r19 did not
+       reach it); the goals of ``sf_top_eco1``
    * - E3
      - Fence bits in ``CONTROL`` would break the 1.0 ring case, which
        writes all ones to ``CONTROL`` and expects 0x3, and would fence
@@ -344,8 +347,9 @@ ECO itself is described in the release 1.1 ECO document.
        levels for each start that a release run signed off, and the ECO's
        start check stops the chain on any other pair. The difference was
        traced to the top's clock-tree stage, which did not repeat itself
-       on one machine (r19); it is not removed, because that would change
-       the 1.0 scripts and their signed-off layout.
+       on one machine (three different databases from the same inputs in
+       five runs, r19); it is not removed, because that would change the
+       1.0 scripts and their signed-off layout.
      - ``tests/eco_start_fault.sh`` (``make own_faults``); r19, where the
        check stopped the chain on the rebuilt start before it was recorded
    * - E5
@@ -360,4 +364,4 @@ ECO itself is described in the release 1.1 ECO document.
        (``make clock_flat_eco1``), and the clock-balance stage is to run
        again if the skew is above 95 ps.
      - ``clock_flat_eco1`` in ``make signoff`` (r18: 94.2 ps, insertion
-       452.8 ps); r19
+       452.8 ps, the 8 new flops included; r19 did not reach it)

@@ -138,12 +138,15 @@ markers that name a routed net; markers between held nets alone come from
 the dropped surroundings. The router cannot move a held wire that
 blocks a routed net's pin either, and leaves markers there. Within a
 round its markers therefore do not fail the routing; the rule check reads
-them like any other. A held net that a marker names is added to the list,
-and the routing is made again from the unrouted database, for at most six
-rounds (``eco/route_eco.sh``), with the router's passes stopped at 24,
-since more passes cannot clear a marker against a held wire. So a held net beside a new
-wire may be routed again, and ``eco_routed_nets.txt`` lists every net
-that was.
+them like any other. Every further round starts from the last round's database and routes
+again only the nets that a counted marker names, the held one among
+them, so that both wires of a marker are routed together, for at most
+eight rounds (``eco/route_eco.sh``). The router's passes stop at 24, since
+more passes cannot clear a marker against a held wire. The stage passes
+only when the rule check finds no marker on a routed net, so a held net
+beside a new wire may be routed again, and ``eco_routed_nets.txt`` lists
+every net that any round routed. The scratch session reads the SDC, so
+that the global router puts clock nets on the clock layers.
 
 Each routing fails on any of the conditions in the table below, after
 printing all of them.

@@ -48,14 +48,17 @@ missing view and a manifest that can't be read.
 Every figure below names its run. The hand-off is built from the release
 run r17, which built both levels from commit 93b4de9 in a clean checkout
 with an empty build folder, signed both off and then ran ``make
-handoff`` (release 1.0, tag ``v1.0``). Figures that r17 did not measure
-again keep the run that measured them.
+handoff`` (release 1.0 at commit 93b4de9). Figures that r17 did not
+measure again keep the run that measured them.
 
 1.1 Views of release 1.1
 ------------------------
 
-Release 1.1 adds the slice fence as an ECO on the routed 1.0 top. The slice
-is unchanged, so its views are those of release 1.0. The top's GDS, LEF,
+Release 1.1 adds the slice fence as an ECO on the routed 1.0 top. It is
+not signed off yet (run r19), so its views have not been handed off, and
+``make handoff``, which now writes the 1.1 views, stops at its check
+until the ``sf_top_eco1`` run passes; the views of release 1.0 above
+stand. The slice is unchanged, so its views are those of release 1.0. The top's GDS, LEF,
 Liberty models, netlists and SPEF are written from the ECO'd top in
 ``build/sf_top_eco1/``, which ``make handoff`` builds first with ``make
 eco``. The top's Liberty models still time the slices with the 1.0 top's

@@ -124,7 +124,7 @@ the routed nets. On the whole top it took 18.7 GB and was stopped by the
 kernel; with the cells, wires and special wires outside 5 um squares
 around the routed nets dropped from the session it takes 9.7 GB and
 1.5 minutes, and it found the same 39 markers among the ones that name a
-routed net. Three ways to clear them were tried:
+routed net. Four ways to clear them were tried:
 
 - a blockage, 60 nm wider than each marker, in the next scratch session:
   the router then left 33 markers, shorts between the blockages and the
@@ -134,9 +134,15 @@ routed net. Three ways to clear them were tried:
   stopped;
 - the held net that a marker names routed too, in a further round from
   the unrouted database: 39 markers after the first round and 26 after
-  the second. This is the stage as it stands, with at most six rounds; it
-  routes some held nets beside the new wires again, and
-  ``eco_routed_nets.txt`` lists them.
+  the second (in r19, on its own start, 52, 22, 19 and 18, so it did not
+  converge);
+- each further round started from the last round's database, routing
+  again only the nets that the markers name: 38 markers after the first
+  round (the whole list, with the SDC read) and 22 after the second (65
+  nets), when this trial was stopped to leave the machine to r19. This is
+  the stage as it stands, with at most eight rounds; it routes some held
+  nets beside the new wires again, and ``eco_routed_nets.txt`` lists
+  them.
 
 Before and after
 ================

@@ -9,26 +9,51 @@ for ownership, with the grant held until every bypassed read to the region
 has completed. The block is built in ASAP7 at 0.9 GHz as eight identical
 hardened slices (`sf_slice`) under a shared top (`sf_top`).
 
-![Routed block: eight slices about the spine, r16 and r17 (the same layout)](runs/sf_top_routed.png)
+Release 1.1 adds a per-slice fence: the register `FENCE` at ring register
+0x01 takes chosen slices out of service while the other slices keep
+filtering. It is made as an ECO on the signed-off top of release 1.0,
+whose RTL, scripts and databases stay as they were and still rebuild
+(`doc/eco.rst`). Release 1.1 is not signed off: its bench, equivalence,
+frozen and timing checks pass, but the routing of its changed nets has
+not yet been brought to zero rule markers (see Open items).
 
-Both levels are signed off from a clean checkout (run r17, the release
-run): one `SIGNOFF_FLAGS=--release make -j3 signoff` in a fresh clone with
-an empty build folder built both levels from the RTL to GDS, with the ECO
-stage in both levels' chains, and both levels' full sign-off runs in both
-modes ended SIGNOFF PASS under the sign-off command's release bars. Every
-one of the project's own checks passed, the flat clock skew across both
-levels among them (94.2 ps against 100 ps), and `make handoff` built the
-integration views from the same databases. Release 1.0 is the annotated
-tag `v1.0` on commit 93b4de9, the commit that r17 built; the commits after
-it change only run records, the record file and documents. The tag stood
-on 70f827e (release run r16) before, whose top chain had no ECO stage.
-The figures below come from r17 where it measured them.
+![Routed block of release 1.0: eight slices about the spine, r16 and r17 (the same layout)](runs/sf_top_routed.png)
+
+## Releases
+
+The landed repository carries no tags, so each release is named by the
+commit that its release run built. A release run is one clean clone with
+an empty build folder, `SIGNOFF_FLAGS=--release make -j3 signoff` and
+`make handoff`.
+
+| Release | Commit | Content | Release run | Result |
+| --- | --- | --- | --- | --- |
+| 1.0 | 93b4de9 | both levels from the RTL to GDS | r17 | SIGNOFF PASS at `sf_slice` (28 passed) and `sf_top` (29 passed), own checks 11 of 11, hand-off check 38 items |
+| 1.1 | not released | 1.0 with the slice fence, an ECO on the routed 1.0 top (`sf_top_eco1`) | r19, not finished | not signed off: the 1.0 part of r19 signed off both levels again (13 of 13); the ECO's routing stage was still converging (markers 56, 31, ...) when the run ended, so `sf_top_eco1`'s sign-off run, the 1.1 own checks and the 1.1 hand-off did not run |
+
+The 1.0 top does not come out the same in every build. Its clock-tree
+stage gave three different databases from the same inputs in five runs on
+one machine (r19), and the top's detailed routing, clock balance and
+figures follow from it: r14 and a later build of 93b4de9 on another
+machine routed with 6,986 markers after the first pass (top setup
++80.5 ps, flat skew 93.0 ps), r16 and r17 with 6,990 (+69.5 ps, 94.2 ps)
+and r19 with 6,928 (+71.2 ps, 94.3 ps). Each was signed off. The cause
+lies in the 1.0 scripts and is not removed, since that would change the
+signed-off layout; instead `eco/starts.txt` records the final DEF
+checksums of each start that a release run signed off (r17 and r19; the
+other machine's build is not recorded, since its DEFs are not at hand),
+and the ECO stops on any other start (`tests/eco_start_fault.sh`); it
+stopped so on r19's start before that start was recorded. Release 1.1 is
+being built on the start that r19 found.
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). Sign-off
-figures are the sign-off command's own, at SS with 5% OCV for setup and at
-FF for hold.
+Each figure names the run that made it (records in `runs/`). The table
+gives release 1.0 as its release run r17 measured it, with the 1.0 part
+of r19 where it measured a top that came out differently; the rows marked
+1.1 come from the ECO trials on r17's start (r18), which are not a
+release run. Sign-off figures are the sign-off command's own, at SS with
+5% OCV for setup and at FF for hold.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -62,7 +87,13 @@ FF for hold.
 | Static IR drop, top, at the bump feed points | 2.0% | VDD 1.51%, VSS 1.56% (five points a strap under each bump) | r17 |
 | Insertion delay, skew, flat | 590 ps, 100 ps | 452.7 ps, 94.2 ps (r14: 475.2 ps, 134.1 ps; r15: 447.4 ps, 93.0 ps) | r16, r17 |
 | Flat timing, both levels | 0 ps | func setup +64.9 ps (SS), hold +28.8 ps (SS), +11.2 ps (FF); shift setup +815.3 ps, hold +37.3 ps (SS), +13.5 ps (FF) | r17 |
-| Sign-off | SIGNOFF PASS | from a clean checkout under the release bars: slice PASS, 28 passed; top PASS, 29 passed (the lock check is not applicable in the clone; in the working checkout `signoff lock` gives LOCK PASS); own checks 11 of 11 | r17 |
+| Sign-off, 1.0 | SIGNOFF PASS | from a clean checkout under the release bars: slice PASS, 28 passed; top PASS, 29 passed (the lock check is not applicable in the clone; in the working checkout `signoff lock` gives LOCK PASS); own checks 11 of 11 | r17, r19 |
+| 1.1: cone and cells | bounded from the cone | 32 changed endpoints; 138 gates, 8 registers and 8 repeaters added (bound 170), 58 start gates removed (bound 58), no start cell moved | r18, r19 |
+| 1.1: nets routed again | bound 371 | 256 in the first round, no held net changed outside the list | r18, r19 |
+| 1.1: router and rule markers | 0 | not met: 39 M2 and M3 corner-spacing markers between new and held wires at sign-off (r18); in r19 the rounds left 56, then 31, ... | r18, r19 |
+| 1.1: top timing, final stage | 0 ps | func setup +68.1 ps (SS), hold +30.4 ps (SS), +12.1 ps (FF); shift hold +13.4 ps (FF) | r18 |
+| 1.1: flat clock | 590 ps, 100 ps | insertion 452.8 ps, skew 94.2 ps (margin 5.8 ps), the 8 new flops included | r18 |
+| 1.1: sign-off trial | SIGNOFF PASS | FAIL on routing only among the checks that finished: equivalence against the resynthesized patched RTL, frozen (7 of 7), bench (16 of 16), coverage, mutants, crossings, electrical, slack, grid, power, IR drop and LVS passed; DRC, the goals and the levels check had not finished when the run was stopped | r18 |
 
 The block is smaller than the planned 179,000 cells: even at the largest
 accepted tracker depth of 48 the slice synthesizes to 14,837 cells. No
@@ -82,15 +113,30 @@ logic was added to reach a size.
   91.8 ps where sta measured 100.3 ps (r16, r17; 93.8 and 100.8 ps in r15),
   and the stage applies the best measured round. It uses numpy, from
   the machine's Python.
-- The ECO stage is in both chains (the top's since r17: routing, clock
-  balance, ECO, final), and in r17 both needed threshold-voltage swaps
-  only. Its buffer path has not run at the top since r14, when the one
-  hold buffer then needed made the router go over the whole top again,
-  which left 703 M1 and M2 spacing markers that its second pass did not
-  clear (as on the slice in r11). The stage now fails on such markers
-  rather than passing them on; routing only the changed nets while the
-  other wires are held is not built, so a change that needs a buffer at
-  the top may stop there.
+- The 1.0 ECO stage (`flow/common/eco.tcl`) is in both chains, and its
+  buffer path has not run at the top since r14, when the one hold buffer
+  then needed made the router go over the whole top again (703 M1 and M2
+  markers); the stage fails on such markers. The release 1.1 ECO routes
+  only the changed nets instead (`eco/route_changed.tcl`), but the 1.0
+  stage keeps its own routing, since its script is in the keys of 1.0's
+  stages.
+- Release 1.1 is not signed off. The ECO's scratch router keeps no
+  corner spacing to held wires and cannot move a held wire that blocks a
+  pin, so the routing stage checks the rules around the new wires and
+  routes the nets that the markers name again, held ones among them, in
+  further rounds. In the sign-off trial on r17's start (r18) 39 M2 and M3
+  corner-spacing markers remained, and four ways to clear them were tried
+  (blockages, pads of held metal, rounds that route the whole list again
+  with the named held nets, rounds that route only the named nets from
+  the last round's database). The last, the stage as it stands, went from
+  56 to 31 markers in its first rounds in r19 and was still running when
+  the session ended. The held nets that the rounds route again are not
+  bounded by the cone; the `nets_rerouted` goal allows a third more than
+  the cone gives for them. A clock net with a non-default rule among the
+  routed nets was not tried with real wires.
+- The 1.1 ECO repairs no timing after routing: the final stage's timing
+  and the sign-off run are read, and in r18 and r19 nothing was short. A
+  change with a short path would need a repair step that is not built.
 - 1,350 hold buffers remain at the top (r14, r16, r17), 709 of them on scan hops.
   After the chains were ordered by clock leaf, 757 hops still cross
   between leaves; no lockup element is used.
@@ -107,18 +153,15 @@ logic was added to reach a size.
   initial state in the same way as `sf_bypass_queue`'s did; the testbench
   switches assertions off until the core reset is released, and only
   `sf_bypass_queue` was changed.
-- The top's detailed routing did not repeat that of r14 in the release
-  run r16, on another machine at the same 14 threads and with no change
-  to the stage's inputs in the repository: every stage up to global route
-  gave the same figures, but the router's passes differed (6,990 against
-  6,986 violations after the first) and the routed wire by 8 um. The
-  clock-balance stage therefore started from 133.3 ps instead of 134.1 ps
-  and chose other swaps, and the top's figures moved (sign-off setup
-  +69.5 ps against +80.5 ps, flat skew 94.2 ps against 93.0 ps). The
-  slice repeated r15 in every figure that its runs print. Why the router
-  differs was not traced. On one machine it repeats: the release run r17,
-  on the machine of r16, repeated r16's router passes and clock-balance
-  report exactly.
+- The top's clock-tree stage does not repeat itself from run to run
+  (section Releases): with the same inputs it gave r17's database in three
+  runs on one machine and two others in two runs, the difference showing
+  first in the last mirroring step's count (8,001 against 8,002 cells) and
+  HPWL. The mirroring step repeated itself exactly on one saved database
+  in five runs at 1 and 8 threads, so the variation lies in the database
+  that timing repair and legalization leave, which their printed figures
+  do not show; it was not traced further. The 1.0 top is therefore one of
+  several signed-off layouts, and a build of 1.1 needs a recorded start.
 - The levels' floorplan, placement and clock tree scripts still repeat
   each other in parts (the scan swap, timing repair and reports), as do
   the two scan stitchers' checks, and the clock-balance stage's arrival
@@ -131,7 +174,9 @@ logic was added to reach a size.
 
 ## RTL freeze
 
-The RTL is frozen at commit 9c0fd23. A later RTL change must name, in its
+The RTL is frozen at commit 9c0fd23. Release 1.1 does not change it: its
+RTL change is the patch `eco/fence_rtl.patch`, which make applies to a
+copy. A later RTL change must name, in its
 commit message, the report, review finding or failing test that calls for
 it. One has since: 085d1d6 holds the assertions of `sf_bypass_queue` off
 until the queue has been reset, because they fired before reset from a
@@ -147,9 +192,10 @@ the netlist is unchanged.
 | `model/` | Murphi protocol models (`make model`) |
 | `flow/` | Yosys and OpenROAD scripts: `slice/` and `top/` stages of one level, `common/` stages and code of both (routing, ECO, clock tree balance); the top's clock-balance stage after routing is `top/clock_balance.*` |
 | `constraints/` | SDC by level and mode |
-| `designs/`, `signoff/` | design descriptions and sign-off configuration with the locked limits |
+| `eco/` | release 1.1: the fence patches of the RTL and of the bench, and the ECO's stages on the routed 1.0 top |
+| `designs/`, `signoff/` | design descriptions and sign-off configuration with the locked limits; `sf_top_eco1` is the ECO'd top |
 | `scripts/`, `tests/` | the project's own checks and their fault cases |
-| `doc/` | specification, interface, bus plan, verification plan, design review |
+| `doc/` | specification, interface, bus plan, verification plan, design review, release 1.1 ECO |
 | `runs/` | run table, run records, layout pictures |
 
 ## Building and testing
@@ -159,26 +205,32 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the sign-off tool's lock, design, bench, coverage and mutant checks
-at both levels, the slice flow through placement, the floorplan and scan
-target check with its planted fault, and the early constraint checks of
-both levels. `make`
+at both levels, applies the fence patches to a copy (`make eco_source`)
+and runs the lock, design and bench checks of `sf_top_eco1` on it, then
+the slice flow through placement, the floorplan and scan target check
+with its planted fault, and the early constraint checks of both levels. `make`
 rebuilds every result from committed files; stages are keyed on the content
 of their inputs, so an unchanged stage is not run again. `make bench` runs
 the twelve bench runs alone, and `make model` runs the protocol models.
-`make signoff` builds both levels to GDS, runs the full sign-off of the
-slice as soon as the slice is built and then of the top, each in both
-modes, and the project's own checks (floorplan of both levels, scan
+`make signoff` builds both levels to GDS and then the ECO of release 1.1
+(`make eco`: resynthesis of the patched top, start check, insertion,
+routing of the changed nets, final, GDS), runs the full sign-off of the
+slice as soon as the slice is built, then of the top and of
+`sf_top_eco1`, each in both modes, and the project's own checks on 1.0
+and, with the suffix `_eco1`, on 1.1 (floorplan of both levels, scan
 shift, reset, SLVT share, flat clock and the four flat timing sessions)
 once both levels are built; with `make -j3 signoff` the slice's run goes
 on while the top is built, and the own checks while the top's run does. It
 keeps going past a failure,
 writes each log under `build/signoff/` and `build/signoff/own/`, prints
-one summary (also in `build/signoff/summary.txt`) and fails unless both
-runs say SIGNOFF PASS and every own check passes; `SIGNOFF_FLAGS=--release`
+one summary (also in `build/signoff/summary.txt`) and fails unless all
+three runs say SIGNOFF PASS and every own check passes; `SIGNOFF_FLAGS=--release`
 in its environment gives both runs the sign-off command's release bars,
 under which nothing may be open. `make handoff` writes the
-integration views of both levels into `build/handoff/` with a manifest
-that its own check reads (`doc/integration.rst`). Stages run at `THREADS`
+integration views of release 1.1 (the slice and the ECO'd top) into
+`build/handoff/` with a manifest that names the release, the commit and
+the three runs' verdicts, and that its own check reads
+(`doc/integration.rst`). Stages run at `THREADS`
 (8) threads and the top's routing at `TOP_ROUTE_THREADS` (14); a stage
 repeats its result exactly only at the same count, and the count is part
 of its key. In the release run (r17), on 15 cores, the slice took 42
