@@ -124,7 +124,7 @@ the routed nets. On the whole top it took 18.7 GB and was stopped by the
 kernel; with the cells, wires and special wires outside 5 um squares
 around the routed nets dropped from the session it takes 9.7 GB and
 1.5 minutes, and it found the same 39 markers among the ones that name a
-routed net. Four ways to clear them were tried:
+routed net. Four ways to clear them were tried, and a fifth started:
 
 - a blockage, 60 nm wider than each marker, in the next scratch session:
   the router then left 33 markers, shorts between the blockages and the
@@ -143,6 +143,11 @@ routed net. Four ways to clear them were tried:
   the stage as it stands, with at most eight rounds; it routes some held
   nets beside the new wires again, and ``eco_routed_nets.txt`` lists
   them.
+
+A fifth way, the scratch router kept to M4 to M7 for signal nets so that
+new wires would stay off M2 and M3, stopped at once: the router found no
+path to the cells' pins (``[ERROR DRT-0255] Maze Route cannot find path of
+net eco1_net_106``).
 
 Before and after
 ================

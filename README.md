@@ -13,9 +13,10 @@ Release 1.1 adds a per-slice fence: the register `FENCE` at ring register
 0x01 takes chosen slices out of service while the other slices keep
 filtering. It is made as an ECO on the signed-off top of release 1.0,
 whose RTL, scripts and databases stay as they were and still rebuild
-(`doc/eco.rst`). Release 1.1 is not signed off: its bench, equivalence,
-frozen and timing checks pass, but the routing of its changed nets has
-not yet been brought to zero rule markers (see Open items).
+(`doc/eco.rst`). Release 1.1 is not signed off. In a sign-off trial on
+r17's start (r18) its bench, equivalence, frozen, timing, electrical and
+LVS checks passed, but the routing of its changed nets has not yet been
+brought to zero rule markers (see Open items).
 
 ![Routed block of release 1.0: eight slices about the spine, r16 and r17 (the same layout)](runs/sf_top_routed.png)
 
@@ -43,8 +44,8 @@ signed-off layout; instead `eco/starts.txt` records the final DEF
 checksums of each start that a release run signed off (r17 and r19; the
 other machine's build is not recorded, since its DEFs are not at hand),
 and the ECO stops on any other start (`tests/eco_start_fault.sh`); it
-stopped so on r19's start before that start was recorded. Release 1.1 is
-being built on the start that r19 found.
+stopped so on r19's start before that start was recorded. Release 1.1 was
+being built on the start that r19 found when the run ended.
 
 ## Targets and results
 
