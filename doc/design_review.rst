@@ -304,7 +304,7 @@ ECO itself is described in the release 1.1 ECO document.
        than the cone gives for them.
      - r18 (256 nets routed, no held net changed, flat skew 94.2 ps before
        and after, then 39 corner-spacing markers at sign-off); r19 (rounds
-       at 56 and 31 markers, not finished); the frozen check and goals of
+       at 56, 31, 30, 20 and 19 markers, not finished); the frozen check and goals of
        ``sf_top_eco1``. Open: the markers are not yet cleared, so release
        1.1 is not signed off
    * - E2

@@ -121,15 +121,18 @@ cells.
 The routing stage of the last attempt (commit f637992) routes the 256
 nets in a first round and then, from each round's database, only the
 nets that the rule check's markers name. Its rounds went as the table
-shows, all markers being M2 and M3 corner spacing between a routed wire
-and a held one.
+shows, nearly all markers being M2 and M3 corner spacing between a routed
+wire and a held one; the sixth round was running when the session ended,
+so the stage neither passed nor failed.
 
 =======  ======  =======
 Round    Nets    Markers
 =======  ======  =======
 1        256     56
 2        78      31
-@@ROUNDS@@
+3        48      30
+4        36      20
+5        29      19
 =======  ======  =======
 
 For about ten minutes of its first round the routing stage of the third

@@ -30,7 +30,7 @@ an empty build folder, `SIGNOFF_FLAGS=--release make -j3 signoff` and
 | Release | Commit | Content | Release run | Result |
 | --- | --- | --- | --- | --- |
 | 1.0 | 93b4de9 | both levels from the RTL to GDS | r17 | SIGNOFF PASS at `sf_slice` (28 passed) and `sf_top` (29 passed), own checks 11 of 11, hand-off check 38 items |
-| 1.1 | not released | 1.0 with the slice fence, an ECO on the routed 1.0 top (`sf_top_eco1`) | r19, not finished | not signed off: the 1.0 part of r19 signed off both levels again (13 of 13); the ECO's routing stage was still converging (markers 56, 31, ...) when the run ended, so `sf_top_eco1`'s sign-off run, the 1.1 own checks and the 1.1 hand-off did not run |
+| 1.1 | not released | 1.0 with the slice fence, an ECO on the routed 1.0 top (`sf_top_eco1`) | r19, not finished | not signed off: the 1.0 part of r19 signed off both levels again (13 of 13); the ECO's routing stage had not reached zero markers (56, 31, 30, 20 and 19 in its first five rounds) when the run ended, so `sf_top_eco1`'s sign-off run, the 1.1 own checks and the 1.1 hand-off did not run |
 
 The 1.0 top does not come out the same in every build. Its clock-tree
 stage gave three different databases from the same inputs in five runs on
@@ -130,8 +130,9 @@ logic was added to reach a size.
   (blockages, pads of held metal, rounds that route the whole list again
   with the named held nets, rounds that route only the named nets from
   the last round's database). The last, the stage as it stands, went from
-  56 to 31 markers in its first rounds in r19 and was still running when
-  the session ended. The held nets that the rounds route again are not
+  56 to 31, 30, 20 and 19 markers in its first five rounds in r19, so it
+  does not converge fast enough, and was still running when the session
+  ended. The held nets that the rounds route again are not
   bounded by the cone; the `nets_rerouted` goal allows a third more than
   the cone gives for them. A clock net with a non-default rule among the
   routed nets was not tried with real wires.
@@ -231,7 +232,8 @@ under which nothing may be open. `make handoff` writes the
 integration views of release 1.1 (the slice and the ECO'd top) into
 `build/handoff/` with a manifest that names the release, the commit and
 the three runs' verdicts, and that its own check reads
-(`doc/integration.rst`). Stages run at `THREADS`
+(`doc/integration.rst`); the check fails until `sf_top_eco1` is signed
+off, and the 1.0 views of r17 stand until then. Stages run at `THREADS`
 (8) threads and the top's routing at `TOP_ROUTE_THREADS` (14); a stage
 repeats its result exactly only at the same count, and the count is part
 of its key. In the release run (r17), on 15 cores, the slice took 42
