@@ -122,8 +122,9 @@ The routing stage of the last attempt (commit f637992) routes the 256
 nets in a first round and then, from each round's database, only the
 nets that the rule check's markers name. Its rounds went as the table
 shows, nearly all markers being M2 and M3 corner spacing between a routed
-wire and a held one; the sixth round was running when the session ended,
-so the stage neither passed nor failed.
+wire and a held one; the eighth and last round was running when the
+session ended, so the stage neither passed nor failed. The markers fell
+by about a quarter a round from the third on, too slowly for eight.
 
 =======  ======  =======
 Round    Nets    Markers
@@ -133,6 +134,8 @@ Round    Nets    Markers
 3        48      30
 4        36      20
 5        29      19
+6        31      11
+7        19      8
 =======  ======  =======
 
 For about ten minutes of its first round the routing stage of the third

@@ -30,7 +30,7 @@ an empty build folder, `SIGNOFF_FLAGS=--release make -j3 signoff` and
 | Release | Commit | Content | Release run | Result |
 | --- | --- | --- | --- | --- |
 | 1.0 | 93b4de9 | both levels from the RTL to GDS | r17 | SIGNOFF PASS at `sf_slice` (28 passed) and `sf_top` (29 passed), own checks 11 of 11, hand-off check 38 items |
-| 1.1 | not released | 1.0 with the slice fence, an ECO on the routed 1.0 top (`sf_top_eco1`) | r19, not finished | not signed off: the 1.0 part of r19 signed off both levels again (13 of 13); the ECO's routing stage had not reached zero markers (56, 31, 30, 20 and 19 in its first five rounds) when the run ended, so `sf_top_eco1`'s sign-off run, the 1.1 own checks and the 1.1 hand-off did not run |
+| 1.1 | not released | 1.0 with the slice fence, an ECO on the routed 1.0 top (`sf_top_eco1`) | r19, not finished | not signed off: the 1.0 part of r19 signed off both levels again (13 of 13); the ECO's routing stage had not reached zero markers (56, 31, 30, 20, 19, 11 and 8 in its first seven of eight rounds) when the run ended, so `sf_top_eco1`'s sign-off run, the 1.1 own checks and the 1.1 hand-off did not run |
 
 The 1.0 top does not come out the same in every build. Its clock-tree
 stage gave three different databases from the same inputs in five runs on
@@ -130,9 +130,9 @@ logic was added to reach a size.
   (blockages, pads of held metal, rounds that route the whole list again
   with the named held nets, rounds that route only the named nets from
   the last round's database). The last, the stage as it stands, went from
-  56 to 31, 30, 20 and 19 markers in its first five rounds in r19, so it
-  does not converge fast enough, and was still running when the session
-  ended. The held nets that the rounds route again are not
+  56 to 31, 30, 20, 19, 11 and 8 markers in its first seven rounds in
+  r19, too slowly for its eight, and its last round was still running
+  when the session ended. The held nets that the rounds route again are not
   bounded by the cone; the `nets_rerouted` goal allows a third more than
   the cone gives for them. A clock net with a non-default rule among the
   routed nets was not tried with real wires.
