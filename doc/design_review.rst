@@ -304,7 +304,7 @@ ECO itself is described in the release 1.1 ECO document.
        than the cone gives for them.
      - r18 (256 nets routed, no held net changed, flat skew 94.2 ps before
        and after, then 39 corner-spacing markers at sign-off); r19 (rounds
-       at 56, 31, 30, 20, 19, 11 and 8 markers, not finished); the frozen
+       at 56, 31, 30, 20, 19, 11, 8 and 7 markers, then failed); the frozen
        check and goals of ``sf_top_eco1``. Open: the markers are not yet cleared, so release
        1.1 is not signed off
    * - E2

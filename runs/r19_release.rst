@@ -24,8 +24,8 @@ to GDS and signed off both levels, from 22:31:20 to 01:10:58 UTC (2 h
 39 min, beside the ECO trials of r18 on the same machine). The second was
 to build the ECO in the same build folder, with every 1.0 stage up to
 date, and run all three sign-off runs and all own checks of 1.0 and 1.1.
-It did not finish: the ECO's routing stage was still being made to
-converge, and the invocation was started four times, at the commits
+It did not sign off 1.1: the ECO's routing stage did not reach zero
+markers, and the invocation was started four times, at the commits
 below, each after the one before had ended. A start at 4fb39a9 was
 stopped after ten seconds to add the limit on the router's passes.
 
@@ -42,7 +42,7 @@ ff094a8     01:58   routing, round 1, failed: 5 router markers against
 ae92b4f     02:24   routing, round 5: the rounds that route the whole
                     list again with the named held nets left 52, 22, 19
                     and 18 markers
-f637992     02:58   still routing when the session ended
+f637992     02:58   routing failed after eight rounds, 7 markers left
 ==========  ======  =================================================
 
 Between the two invocations, with the clone at commit 5380c0c, whose
@@ -122,9 +122,16 @@ The routing stage of the last attempt (commit f637992) routes the 256
 nets in a first round and then, from each round's database, only the
 nets that the rule check's markers name. Its rounds went as the table
 shows, nearly all markers being M2 and M3 corner spacing between a routed
-wire and a held one; the eighth and last round was running when the
-session ended, so the stage neither passed nor failed. The markers fell
-by about a quarter a round from the third on, too slowly for eight.
+wire and a held one. After the eighth round 7 markers were left, and the
+stage failed as it must:
+
+::
+
+    spacing_markers 7
+    route_eco: FAIL, markers on routed nets after eight rounds (see build/sf_top_eco1/route_work/markers_8.rpt)
+
+The markers fell by about a quarter a round from the third on, too slowly
+for eight rounds.
 
 =======  ======  =======
 Round    Nets    Markers
@@ -136,6 +143,7 @@ Round    Nets    Markers
 5        29      19
 6        31      11
 7        19      8
+8        15      7
 =======  ======  =======
 
 For about ten minutes of its first round the routing stage of the third

@@ -30,7 +30,7 @@ an empty build folder, `SIGNOFF_FLAGS=--release make -j3 signoff` and
 | Release | Commit | Content | Release run | Result |
 | --- | --- | --- | --- | --- |
 | 1.0 | 93b4de9 | both levels from the RTL to GDS | r17 | SIGNOFF PASS at `sf_slice` (28 passed) and `sf_top` (29 passed), own checks 11 of 11, hand-off check 38 items |
-| 1.1 | not released | 1.0 with the slice fence, an ECO on the routed 1.0 top (`sf_top_eco1`) | r19, not finished | not signed off: the 1.0 part of r19 signed off both levels again (13 of 13); the ECO's routing stage had not reached zero markers (56, 31, 30, 20, 19, 11 and 8 in its first seven of eight rounds) when the run ended, so `sf_top_eco1`'s sign-off run, the 1.1 own checks and the 1.1 hand-off did not run |
+| 1.1 | not released | 1.0 with the slice fence, an ECO on the routed 1.0 top (`sf_top_eco1`) | r19 | not signed off: the 1.0 part of r19 signed off both levels again (13 of 13); the ECO's routing stage failed with 7 markers left after its eight rounds (56, 31, 30, 20, 19, 11, 8, 7), so `sf_top_eco1`'s sign-off run, the 1.1 own checks and the 1.1 hand-off did not run |
 
 The 1.0 top does not come out the same in every build. Its clock-tree
 stage gave three different databases from the same inputs in five runs on
@@ -91,7 +91,7 @@ release run. Sign-off figures are the sign-off command's own, at SS with
 | Sign-off, 1.0 | SIGNOFF PASS | from a clean checkout under the release bars: slice PASS, 28 passed; top PASS, 29 passed (the lock check is not applicable in the clone; in the working checkout `signoff lock` gives LOCK PASS); own checks 11 of 11 | r17, r19 |
 | 1.1: cone and cells | bounded from the cone | 32 changed endpoints; 138 gates, 8 registers and 8 repeaters added (bound 170), 58 start gates removed (bound 58), no start cell moved | r18, r19 |
 | 1.1: nets routed again | bound 371 | 256 in the first round, no held net changed outside the list | r18, r19 |
-| 1.1: router and rule markers | 0 | not met: 39 M2 and M3 corner-spacing markers between new and held wires at sign-off (r18); in r19 the rounds left 56, then 31, ... | r18, r19 |
+| 1.1: router and rule markers | 0 | not met: 39 M2 and M3 corner-spacing markers between new and held wires at sign-off (r18); in r19 the routing stage's eight rounds left 56, 31, 30, 20, 19, 11, 8 and 7 | r18, r19 |
 | 1.1: top timing, final stage | 0 ps | func setup +68.1 ps (SS), hold +30.4 ps (SS), +12.1 ps (FF); shift hold +13.4 ps (FF) | r18 |
 | 1.1: flat clock | 590 ps, 100 ps | insertion 452.8 ps, skew 94.2 ps (margin 5.8 ps), the 8 new flops included | r18 |
 | 1.1: sign-off trial | SIGNOFF PASS | FAIL on routing only among the checks that finished: equivalence against the resynthesized patched RTL, frozen (7 of 7), bench (16 of 16), coverage, mutants, crossings, electrical, slack, grid, power, IR drop and LVS passed; DRC, the goals and the levels check had not finished when the run was stopped | r18 |
@@ -130,9 +130,8 @@ logic was added to reach a size.
   (blockages, pads of held metal, rounds that route the whole list again
   with the named held nets, rounds that route only the named nets from
   the last round's database). The last, the stage as it stands, went from
-  56 to 31, 30, 20, 19, 11 and 8 markers in its first seven rounds in
-  r19, too slowly for its eight, and its last round was still running
-  when the session ended. The held nets that the rounds route again are not
+  56 to 31, 30, 20, 19, 11, 8 and 7 markers in its eight rounds in r19,
+  too slowly, and failed. The held nets that the rounds route again are not
   bounded by the cone; the `nets_rerouted` goal allows a third more than
   the cone gives for them. A clock net with a non-default rule among the
   routed nets was not tried with real wires.
