@@ -78,18 +78,20 @@ eco_insert: $(ECO)/insert.$(ECO_INSERT_KEY).done
 # copied back (eco/route_changed.tcl). The stage fails on any router
 # marker and on any held net whose wiring changed. The scratch router
 # keeps no corner spacing to the held wires, so the rules are checked
-# again around the routed nets, and the nets that a marker names, a held
-# one among them, are routed again in a further round from the last
-# round's database (eco/route_eco.sh). The SDC lets the scratch router
-# put clock nets on the clock layers.
+# again around the routed nets; a routed line end that faces a held one
+# corner to corner is lengthened along its track (eco/corner_patch.tcl),
+# and the nets that a marker left after that names, a held one among
+# them, are routed again in a further round from the last round's
+# database (eco/route_eco.sh). The SDC lets the scratch router put clock
+# nets on the clock layers.
 ECO_ROUTE_KEY := $(call key,$(ECO_INSERT_KEY) $(TOP_LAYERS) $(TOP_ROUTE_THREADS), \
                    eco/route_eco.sh eco/route_changed.tcl eco/route_scratch.tcl eco/wire_shapes.tcl \
-                   eco/wire_signatures.tcl eco/spacing_check.tcl $(COMMON_TCL))
+                   eco/wire_signatures.tcl eco/spacing_check.tcl eco/corner_patch.tcl $(COMMON_TCL))
 
 $(ECO)/route.$(ECO_ROUTE_KEY).done: $(ECO)/insert.$(ECO_INSERT_KEY).done
 	$(call run_stage,sf_top_eco1 routing of the changed nets,$(ECO)/logs/5_2_route.log,$(ECO)/route, \
 	  THREADS=$(TOP_ROUTE_THREADS) SDC=$(TOP_SDC) $(TOP_LAYERS) $(TOP_VIEWS) eco/route_eco.sh $(ECO))
-	@grep -E "^(route_eco|nets_rerouted|held_nets_changed|spacing_markers)" $(ECO)/logs/5_2_route.log
+	@grep -E "^(route_eco|nets_rerouted|held_nets_changed|spacing_markers|corner_patches)" $(ECO)/logs/5_2_route.log
 
 # -----------------------------------------------------------------------------
 # Final database, parasitics and timing

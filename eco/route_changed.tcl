@@ -44,7 +44,72 @@ foreach line [split [read $channel] "\n"] {
     }
 }
 close $channel
-puts "route_changed: [llength $listed] nets listed"
+
+# Kept nets (ECO_KEEP, optional) keep their wires and stay regular in the
+# scratch session, which may move them; their new wires replace the old.
+set kept {}
+set kept_names [dict create]
+if {[info exists ::env(ECO_KEEP)] && $::env(ECO_KEEP) ne ""} {
+    set channel [open $::env(ECO_KEEP)]
+    foreach line [split [read $channel] "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "#*" $name] ||
+                $name in $listed || [dict exists $kept_names $name]} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "route_changed: kept net $name is not in the design"
+        }
+        if {[$net isSpecial]} {
+            error "route_changed: kept net $name is a special net"
+        }
+        lappend kept $name
+        dict set kept_names $name 1
+    }
+    close $channel
+}
+# ECO_KEEP_ALL=1 keeps every other routed net regular; =signal keeps the
+# clock nets (tree nets and nets into a clock pin) held as special wires.
+proc clock_net {net} {
+    if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+if {[info exists ::env(ECO_KEEP_ALL)] && $::env(ECO_KEEP_ALL) in {1 signal}} {
+    set clocks_held 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {$::env(ECO_KEEP_ALL) eq "signal" && [clock_net $net]} {
+            incr clocks_held
+            continue
+        }
+        if {![$net isSpecial] && [$net getWire] ne "NULL" && $name ni $listed &&
+                ![dict exists $kept_names $name]} {
+            lappend kept $name
+            dict set kept_names $name 1
+        }
+    }
+    puts "route_changed: $clocks_held clock nets held"
+    set ::env(ECO_KEEP) $work_dir/kept.txt
+    set channel [open $::env(ECO_KEEP) w]
+    puts -nonewline $channel [join $kept "\n"]
+    close $channel
+}
+puts "route_changed: [llength $listed] nets listed, [llength $kept] routed nets kept regular"
+set role [dict create]
+foreach name $listed {
+    dict set role $name listed
+}
+foreach name $kept {
+    dict set role $name kept
+}
 
 # -----------------------------------------------------------------------------
 # Snapshot and old wires
@@ -91,63 +156,28 @@ puts "route_changed: scratch session took [expr {[clock seconds] - $route_start}
 # -----------------------------------------------------------------------------
 # Routed wires into the patched database
 # -----------------------------------------------------------------------------
-set encoder [odb::dbWireEncoder]
-set open_wire 0
+set operations [dict create]
 set channel [open $wires_file]
 while {[gets $channel line] >= 0} {
-    set fields [lassign $line op]
-    switch -- $op {
-        net {
-            if {$open_wire} {
-                $encoder end
-            }
-            set net [$block findNet [lindex $fields 0]]
-            $encoder begin [odb::dbWire_create $net]
-            set open_wire 1
-            set ids [dict create]
+    if {[lindex $line 0] eq "net"} {
+        set name [lindex $line 1]
+        if {![dict exists $role $name]} {
+            close $channel
+            error "route_changed: the scratch session wrote net $name, which is neither listed nor kept"
         }
-        path - junction {
-            lassign $fields start type layer_name rule_name
-            set layer [$tech findLayer $layer_name]
-            set start [expr {$op eq "path" ? $layer : [dict get $ids $start]}]
-            if {$rule_name eq ""} {
-                $encoder newPath $start $type
-            } else {
-                set rule [[$block findNonDefaultRule $rule_name] getLayerRule $layer]
-                $encoder newPath $start $type $rule
-            }
-        }
-        point {
-            lassign $fields x y id
-            dict set ids $id [$encoder addPoint $x $y]
-        }
-        point_ext {
-            lassign $fields x y ext id
-            # With three integers the binding takes the extension overload,
-            # since its unsigned property argument never matches from Tcl.
-            dict set ids $id [$encoder addPoint $x $y $ext]
-        }
-        tech_via {
-            lassign $fields via_name id
-            dict set ids $id [$encoder addTechVia [$tech findVia $via_name]]
-        }
-        via {
-            lassign $fields via_name id
-            set via [$block findVia $via_name]
-            if {$via eq "NULL"} {
-                error "route_changed: the router made via $via_name, which the patched database lacks"
-            }
-            dict set ids $id [$encoder addVia $via]
-        }
-        rect {
-            $encoder addRect {*}$fields
-        }
+        dict set operations $name {}
+    } else {
+        dict lappend operations $name $line
     }
 }
-if {$open_wire} {
-    $encoder end
-}
 close $channel
+dict for {name net_operations} $operations {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    encode_wire $tech $block $net $net_operations
+}
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -159,7 +189,7 @@ set routed_signatures [read_signatures $wires_file.sig]
 set rerouted 0
 set unrouted {}
 set open_nets {}
-foreach name $listed {
+foreach name [concat $listed $kept] {
     set net [$block findNet $name]
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
     if {[$net getWire] eq "NULL"} {
@@ -228,11 +258,14 @@ if {[catch {exec >@ stdout 2>@ stderr openroad -no_init -exit $eco_dir/wire_sign
 set after [read_signatures $work_dir/signatures_after.txt]
 set changed 0
 set held_changed {}
+set kept_changed {}
 dict for {name signature} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
         incr changed
-        if {$name ni $listed} {
+        if {![dict exists $role $name]} {
             lappend held_changed $name
+        } elseif {[dict get $role $name] eq "kept"} {
+            lappend kept_changed $name
         }
     }
 }
@@ -243,7 +276,18 @@ dict for {name signature} $before {
     }
 }
 puts "nets_changed $changed"
+puts "kept_nets_changed [llength $kept_changed]"
 puts "held_nets_changed [llength $held_changed]"
+# Nets whose wires this round changed, for the stage's list of routed nets
+if {[info exists ::env(ECO_CHANGED)]} {
+    set channel [open $::env(ECO_CHANGED) w]
+    dict for {name signature} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
+            puts $channel $name
+        }
+    }
+    close $channel
+}
 if {[llength $held_changed]} {
     lappend failures "[llength $held_changed] held nets changed: [lrange $held_changed 0 9]"
 }

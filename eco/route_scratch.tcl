@@ -2,7 +2,11 @@
 # route_scratch.tcl : routes listed nets around held special wires
 # =============================================================================
 # Started by eco/route_changed.tcl, which passes ECO_SCRATCH_DEF, ECO_NETS,
-# ECO_WIRES, ECO_DRC, THREADS and the layer and view settings.
+# ECO_KEEP, ECO_WIRES, ECO_DRC, THREADS and the layer and view settings.
+# ECO_NETS names the nets to route, whose wires are gone from the DEF.
+# ECO_KEEP names routed nets that stay regular with their wires, so that
+# the router keeps every rule to them, corner spacing among them, and may
+# move them where a rule needs it.
 
 source flow/common/libraries.tcl
 source [file join [file dirname [info script]] wire_shapes.tcl]
@@ -47,6 +51,18 @@ foreach line [split [read $channel] "\n"] {
     }
 }
 close $channel
+set kept [dict create]
+if {[info exists ::env(ECO_KEEP)] && $::env(ECO_KEEP) ne ""} {
+    set channel [open $::env(ECO_KEEP)]
+    foreach line [split [read $channel] "\n"] {
+        set name [string trim $line]
+        if {$name ne "" && ![string match "#*" $name] && ![dict exists $listed $name]} {
+            dict set kept $name 1
+        }
+    }
+    close $channel
+}
+puts "route_scratch: [dict size $listed] nets to route, [dict size $kept] routed nets kept regular"
 
 # -----------------------------------------------------------------------------
 # Held nets as special wires
@@ -58,7 +74,8 @@ set held 0
 set held_shapes 0
 set layers [dict create]
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $listed [$net getName]]} {
+    if {[$net isSpecial] || [dict exists $listed [$net getName]] ||
+            [dict exists $kept [$net getName]]} {
         continue
     }
     set wire [$net getWire]
@@ -88,9 +105,34 @@ puts "route_scratch: $held nets held as special wires, $held_shapes shapes"
 # -----------------------------------------------------------------------------
 # Global and detailed route
 # -----------------------------------------------------------------------------
+# The global router skips a net that has a wire, and the detailed router
+# needs a guide for each regular net, so the kept nets' wires are saved,
+# taken off for the global route and put back exactly before the detailed
+# route.
+set saved [dict create]
+set kept_before [dict create]
+dict for {name -} $kept {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+        error "route_scratch: kept net $name is not a regular net of the DEF"
+    }
+    dict set kept_before $name [net_signature $net]
+    if {[$net getWire] ne "NULL"} {
+        dict set saved $name [wire_operations $net]
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
 global_route -verbose
+dict for {name operations} $saved {
+    encode_wire $tech $block [$block findNet $name] $operations
+}
+dict for {name signature} $kept_before {
+    if {[net_signature [$block findNet $name]] ne $signature} {
+        error "route_scratch: kept net $name was not put back as it was"
+    }
+}
 
 # A marker against a held wire cannot be cleared by more passes, and the
 # rule check's next round routes that wire too, so the passes stop at 24.
@@ -107,66 +149,25 @@ detailed_route \
 # can be rebuilt in the patched database. Junction values are the
 # decoder's ids of earlier points and vias.
 set channel [open $::env(ECO_WIRES) w]
-dict for {name -} $listed {
+foreach name [concat [dict keys $listed] [dict keys $kept]] {
     set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    if {[$net getWire] eq "NULL"} {
+        continue
+    }
+    # A kept net that the router left as it was is not written.
+    if {[dict exists $kept_before $name] && [net_signature $net] eq [dict get $kept_before $name]} {
         continue
     }
     puts $channel [list net $name]
-    set patches [wire_patches $wire]
-    set patch 0
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        switch -- $op {
-            0 {
-                set layer_name [[$decoder getLayer] getName]
-                set line [list path $layer_name [$decoder getWireType] $layer_name]
-                if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
-                    $decoder next
-                    lappend line [[[$decoder getRule] getNonDefaultRule] getName]
-                }
-                puts $channel $line
-            }
-            1 {
-                set line [list junction [$decoder getJunctionValue] [$decoder getWireType] \
-                    [[$decoder getLayer] getName]]
-                if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
-                    $decoder next
-                    lappend line [[[$decoder getRule] getNonDefaultRule] getName]
-                }
-                puts $channel $line
-            }
-            4 {
-                puts $channel [list point {*}[$decoder getPoint] [$decoder getJunctionId]]
-            }
-            5 {
-                puts $channel [list point_ext {*}[$decoder getPoint_ext] [$decoder getJunctionId]]
-            }
-            6 {
-                puts $channel [list via [[$decoder getVia] getName] [$decoder getJunctionId]]
-            }
-            7 {
-                puts $channel [list tech_via [[$decoder getTechVia] getName] [$decoder getJunctionId]]
-            }
-            8 {
-                puts $channel [list rect {*}[lindex $patches $patch]]
-                incr patch
-            }
-            9 - 10 {}
-            default {
-                close $channel
-                error "route_scratch: net $name has wire operation $op, which is not copied"
-            }
-        }
+    foreach operation [wire_operations $net] {
+        puts $channel $operation
     }
 }
 close $channel
 
 # Shapes of the routed nets, which the patched database must match
 set signatures [dict create]
-dict for {name -} $listed {
+foreach name [concat [dict keys $listed] [dict keys $kept]] {
     dict set signatures $name [net_signature [$block findNet $name]]
 }
 write_signatures $signatures $::env(ECO_WIRES).sig

@@ -4,7 +4,10 @@
 # The scratch router takes held nets as special wires and does not keep
 # corner spacing to them, so the routed database is checked again by the
 # router's own rule check around the routed nets. ECO_DB is the routed
-# database, ECO_NETS the routed nets, ECO_MARKERS the report.
+# database, ECO_NETS the routed nets, ECO_MARKERS the report. ECO_NEAR, if
+# set, receives the regular nets with a wire within ECO_NEAR_UM (default
+# 1 um) of a counted marker, the nets that the marker names among them,
+# leaving out clock nets that no marker names.
 
 source eco/wire_shapes.tcl
 read_db $::env(ECO_DB)
@@ -40,28 +43,14 @@ proc touches {x0 y0 x1 y1} {
     return 0
 }
 
-set routed [dict create]
-set channel [open $::env(ECO_NETS)]
-foreach name [split [read $channel] "\n"] {
-    set name [string trim $name]
-    if {$name ne ""} {
-        dict set routed $name 1
-    }
-}
-close $channel
+set routed [read_names $::env(ECO_NETS)]
 dict for {name -} $routed {
     set wire [[$block findNet $name] getWire]
     if {$wire eq "NULL"} {
         continue
     }
     foreach shape [wire_shapes $wire] {
-        if {[llength $shape] == 3} {
-            lassign $shape via x y
-            mark $x $y $x $y
-        } else {
-            lassign $shape layer x0 y0 x1 y1
-            mark $x0 $y0 $x1 $y1
-        }
+        mark {*}[shape_box $shape]
     }
 }
 puts "spacing_check: [dict size $marked] squares of 5 um around [dict size $routed] nets"
@@ -89,14 +78,7 @@ foreach net [$block getNets] {
     }
     set near 0
     foreach shape [wire_shapes $wire] {
-        if {[llength $shape] == 3} {
-            lassign $shape via x0 y0
-            set x1 $x0
-            set y1 $y0
-        } else {
-            lassign $shape layer x0 y0 x1 y1
-        }
-        if {[touches $x0 $y0 $x1 $y1]} {
+        if {[touches {*}[shape_box $shape]]} {
             set near 1
             break
         }
@@ -121,6 +103,7 @@ set channel [open $::env(ECO_MARKERS).all]
 set text [read $channel]
 close $channel
 set markers 0
+set marker_boxes {}
 set counted [open $::env(ECO_MARKERS) w]
 set neighbours [dict create]
 set marker_nets [dict create]
@@ -138,6 +121,7 @@ foreach {all type sources x0 y0 x1 y1 layer} [regexp -all -inline \
         continue
     }
     incr markers
+    lappend marker_boxes [list $x0 $y0 $x1 $y1]
     puts $counted $all
     foreach source $sources {
         if {![string match net:* $source]} {
@@ -158,7 +142,53 @@ foreach {all type sources x0 y0 x1 y1 layer} [regexp -all -inline \
     }
 }
 close $counted
-foreach {variable names} [list ECO_NEIGHBOURS $neighbours ECO_MARKED $marker_nets] {
+
+# -----------------------------------------------------------------------------
+# Nets near the counted markers
+# -----------------------------------------------------------------------------
+set near [dict merge {} $marker_nets]
+if {[info exists ::env(ECO_NEAR)]} {
+    set units [$block getDbUnitsPerMicron]
+    set near_um 1.0
+    if {[info exists ::env(ECO_NEAR_UM)]} {
+        set near_um $::env(ECO_NEAR_UM)
+    }
+    set reach [expr {round($near_um * $units)}]
+    set windows {}
+    foreach box $marker_boxes {
+        lassign $box x0 y0 x1 y1
+        lappend windows [list [expr {round($x0 * $units) - $reach}] [expr {round($y0 * $units) - $reach}] \
+            [expr {round($x1 * $units) + $reach}] [expr {round($y1 * $units) + $reach}]]
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net isSpecial] || [dict exists $near $name] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK" || [string match clknet_* $name]} {
+            continue
+        }
+        set hit 0
+        foreach shape [wire_shapes [$net getWire]] {
+            lassign [shape_box $shape] x0 y0 x1 y1
+            foreach window $windows {
+                lassign $window wx0 wy0 wx1 wy1
+                if {$x0 <= $wx1 && $x1 >= $wx0 && $y0 <= $wy1 && $y1 >= $wy0} {
+                    set hit 1
+                    break
+                }
+            }
+            if {$hit} {
+                break
+            }
+        }
+        if {$hit} {
+            dict set near $name 1
+        }
+    }
+    puts "spacing_near [dict size $near] nets within [expr {double($reach) / $units}] um of $markers markers"
+}
+foreach {variable names} [list ECO_NEIGHBOURS $neighbours ECO_MARKED $marker_nets ECO_NEAR $near] {
     if {[info exists ::env($variable)]} {
         set channel [open $::env($variable) w]
         puts -nonewline $channel [join [lsort [dict keys $names]] "\n"]

@@ -65,6 +65,29 @@ proc wire_patches {wire} {
     return $patches
 }
 
+# Bounding box {x0 y0 x1 y1} of a shape; a via counts as its point
+proc shape_box {shape} {
+    if {[llength $shape] == 3} {
+        lassign $shape via x y
+        return [list $x $y $x $y]
+    }
+    return [lrange $shape 1 4]
+}
+
+# Names in a file, one a line, as a dictionary
+proc read_names {file_name} {
+    set names [dict create]
+    set channel [open $file_name]
+    foreach name [split [read $channel] "\n"] {
+        set name [string trim $name]
+        if {$name ne ""} {
+            dict set names $name 1
+        }
+    }
+    close $channel
+    return $names
+}
+
 # A technology via first, then one that the block generated
 proc via_named {tech block name} {
     set via [$tech findVia $name]
@@ -202,4 +225,115 @@ proc net_open_pins {net} {
         }
     }
     return $open
+}
+
+# -----------------------------------------------------------------------------
+# Wire operations
+# -----------------------------------------------------------------------------
+# One list an operation, by layer, via and rule name, so that a wire can be
+# rebuilt in another session or database. Junction values are the
+# decoder's ids of earlier points and vias.
+proc wire_operations {net} {
+    set wire [$net getWire]
+    set operations {}
+    set patches [wire_patches $wire]
+    set patch 0
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch -- $op {
+            0 {
+                set layer_name [[$decoder getLayer] getName]
+                set line [list path $layer_name [$decoder getWireType] $layer_name]
+                if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
+                    $decoder next
+                    lappend line [[[$decoder getRule] getNonDefaultRule] getName]
+                }
+                lappend operations $line
+            }
+            1 {
+                set line [list junction [$decoder getJunctionValue] [$decoder getWireType] \
+                    [[$decoder getLayer] getName]]
+                if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
+                    $decoder next
+                    lappend line [[[$decoder getRule] getNonDefaultRule] getName]
+                }
+                lappend operations $line
+            }
+            4 {
+                lappend operations [list point {*}[$decoder getPoint] [$decoder getJunctionId]]
+            }
+            5 {
+                lappend operations [list point_ext {*}[$decoder getPoint_ext] [$decoder getJunctionId]]
+            }
+            6 {
+                lappend operations [list via [[$decoder getVia] getName] [$decoder getJunctionId]]
+            }
+            7 {
+                lappend operations [list tech_via [[$decoder getTechVia] getName] [$decoder getJunctionId]]
+            }
+            8 {
+                lappend operations [list rect {*}[lindex $patches $patch]]
+                incr patch
+            }
+            9 - 10 {}
+            default {
+                error "wire_operations: net [$net getName] has wire operation $op, which is not copied"
+            }
+        }
+    }
+    return $operations
+}
+
+# Builds the net's wire from wire_operations' lists. The net has no wire.
+proc encode_wire {tech block net operations} {
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    set ids [dict create]
+    foreach line $operations {
+        set fields [lassign $line op]
+        switch -- $op {
+            path - junction {
+                lassign $fields start type layer_name rule_name
+                set layer [$tech findLayer $layer_name]
+                set start [expr {$op eq "path" ? $layer : [dict get $ids $start]}]
+                if {$rule_name eq ""} {
+                    $encoder newPath $start $type
+                } else {
+                    set rule [[$block findNonDefaultRule $rule_name] getLayerRule $layer]
+                    $encoder newPath $start $type $rule
+                }
+            }
+            point {
+                lassign $fields x y id
+                dict set ids $id [$encoder addPoint $x $y]
+            }
+            point_ext {
+                lassign $fields x y ext id
+                # With three integers the binding takes the extension
+                # overload, since its unsigned property argument never
+                # matches from Tcl.
+                dict set ids $id [$encoder addPoint $x $y $ext]
+            }
+            tech_via {
+                lassign $fields via_name id
+                dict set ids $id [$encoder addTechVia [$tech findVia $via_name]]
+            }
+            via {
+                lassign $fields via_name id
+                set via [$block findVia $via_name]
+                if {$via eq "NULL"} {
+                    error "encode_wire: via $via_name is not in this database"
+                }
+                dict set ids $id [$encoder addVia $via]
+            }
+            rect {
+                $encoder addRect {*}$fields
+            }
+            default {
+                error "encode_wire: unknown operation $op"
+            }
+        }
+    }
+    $encoder end
 }
