@@ -65,10 +65,21 @@ $(ECO)/insert.$(ECO_INSERT_KEY).done: $(ECO)/synth.$(ECO_SYNTH_KEY).done $(ECO)/
 	      | diff - signoff/sf_top_eco1.frozen_$$run.toml; })
 	@grep -E "^eco: " $(ECO)/logs/5_1_insert.log
 
-.PHONY: eco_synth eco_start eco_insert
+# Scan chain report and order of the ECO'd top: the 1.0 top's chains with
+# each new register where the insertion stitched it (eco/scan_files.py),
+# for the scan shift check of release 1.1.
+ECO_SCAN_KEY := $(call key,$(ECO_INSERT_KEY),eco/scan_files.py)
+
+$(ECO)/scan.$(ECO_SCAN_KEY).done: $(ECO)/insert.$(ECO_INSERT_KEY).done
+	$(call run_stage,sf_top_eco1 scan chain files,$(ECO)/logs/5_1_scan.log,$(ECO)/scan, \
+	  $(PYTHON) eco/scan_files.py $(TOP)/scan_chains.txt $(TOP)/scan_order.txt $(ECO)/eco_sinks.txt $(ECO))
+	@grep -E "^scan_files: " $(ECO)/logs/5_1_scan.log
+
+.PHONY: eco_synth eco_start eco_insert eco_scan
 eco_synth:  $(ECO)/synth.$(ECO_SYNTH_KEY).done
 eco_start:  $(ECO)/start.$(ECO_START_KEY).done
 eco_insert: $(ECO)/insert.$(ECO_INSERT_KEY).done
+eco_scan:   $(ECO)/scan.$(ECO_SCAN_KEY).done
 
 # -----------------------------------------------------------------------------
 # Routing of the changed nets
@@ -143,7 +154,7 @@ eco_route:   $(ECO)/route.$(ECO_ROUTE_KEY).done
 eco_final:   $(ECO)/final.$(ECO_FINAL_KEY).done
 eco_gds:     $(ECO)/gds.$(ECO_GDS_KEY).done
 eco_picture: $(ECO)/picture.$(ECO_PICTURE_KEY).done
-eco:         eco_gds eco_picture
+eco:         eco_gds eco_picture eco_scan
 
 # -----------------------------------------------------------------------------
 # Own checks of release 1.1
@@ -159,7 +170,7 @@ ECO_FLAT_INPUTS := DESIGN=sf_top NETLISTS="$(ECO)/6_final.v $(SLICE)/6_final.v" 
 ECO_FLAT_SESSIONS := $(foreach session,func_SS func_FF shift_SS shift_FF,flat_timing_eco1_$(session))
 
 .PHONY: scan_shift_top_eco1 reset_x_eco1 slvt_share_eco1 clock_flat_eco1 flat_timing_eco1 $(ECO_FLAT_SESSIONS)
-scan_shift_top_eco1: $(ECO_FINAL_DONE)
+scan_shift_top_eco1: $(ECO_FINAL_DONE) $(ECO)/scan.$(ECO_SCAN_KEY).done
 	CLOCKS="$(TOP_SCAN_CLOCKS)" scripts/scan_shift.sh $(ECO)/6_final.odb $(SLICE)/6_final.odb
 
 reset_x_eco1: $(ECO_FINAL_DONE)
