@@ -298,15 +298,20 @@ ECO itself is described in the release 1.1 ECO document.
        that the cone can change. A first trial left 13 shorts against held
        M2 wires over new cells; new cells now take only sites that no held
        M1 or M2 wire or via crosses. The scratch router keeps no corner
-       spacing to a held wire and cannot move one that blocks a pin, so a
-       rule check around the routed nets names such held nets, and a
-       further round routes them too; the goal allows a third more nets
-       than the cone gives for them.
+       spacing to a held wire, so a rule check runs around the routed
+       nets; a routed line end that faces a held one corner to corner is
+       lengthened along its track, never the held one
+       (``eco/corner_patch.tcl``), and the check runs again. The router
+       cannot move a held wire that blocks a pin, so a further round
+       routes the nets that a marker left names, the held one too; the
+       goal allows a third more nets than the cone gives for them.
      - r18 (256 nets routed, no held net changed, flat skew 94.2 ps before
        and after, then 39 corner-spacing markers at sign-off); r19 (rounds
-       at 56, 31, 30, 20, 19, 11, 8 and 7 markers, then failed); the frozen
-       check and goals of ``sf_top_eco1``. Open: the markers are not yet cleared, so release
-       1.1 is not signed off
+       without patches at 56, 31, 30, 20, 19, 11, 8 and 7 markers, then
+       failed); r20 (patches cleared all 47 corner markers of r19's round 1
+       and all 7 of its round 8; held nets kept regular instead moved 39
+       to 460 held nets and left new markers); the frozen check and goals
+       of ``sf_top_eco1``
    * - E2
      - Replacing the cone of ``response_data`` bits leaves 1.0 gates
        without a load; sweeping them fails "no start cell removed", and

@@ -32,8 +32,10 @@ start check                the rebuilt 1.0 start against the signed-off
                            starts (section 2)
 insertion                  changed cones, dead gates, places, repeaters,
                            clock leaves and scan (sections 3 to 5)
-routing                    only the nets whose pins changed, and held nets
-                           that the rule check names beside them (section 6)
+scan chain files           the ECO'd top's chain report and order (section 5)
+routing                    only the nets whose pins changed, corner patches
+                           on their line ends, and held nets that the rule
+                           check names beside them (section 6)
 final                      the 1.0 top's fill, extraction and report scripts
 GDS, picture               as for the 1.0 top
 =========================  ===================================================
@@ -110,7 +112,12 @@ again if the skew is above 95 ps.
 A new register enters a core chain just ahead of the nearest chained
 register of the top, taking its scan input and enable, so that the chain
 grows by one for each register it takes. The choices are written to
-``eco_sinks.txt``.
+``eco_sinks.txt``. From them and the 1.0 top's chain files,
+``eco/scan_files.py`` writes the ECO'd top's ``scan_chains.txt`` and
+``scan_order.txt`` (stage ``eco_scan``): the new registers enter their
+chain in the order of the record, each with one flop and one inversion
+more. The scan shift check of release 1.1 reads them and shifts the
+routed netlist through every chain.
 
 6 Routing of the changed nets
 =============================
@@ -129,24 +136,46 @@ as text, and the first session rebuilds them in the patched database with
 touched.
 
 The scratch router keeps the normal spacing to a special wire but not the
-corner spacing of M2 and M3, so the routed database is checked again by
-the router's own rule check (``drt::check_drc``) around the routed nets
-(``eco/spacing_check.tcl``). The check session first drops every cell,
-wire and special wire more than one 5 um square away from a routed net's
-shapes, because on the whole top it needs about 16 GB, and it counts only
-markers that name a routed net; markers between held nets alone come from
-the dropped surroundings. The router cannot move a held wire that
-blocks a routed net's pin either, and leaves markers there. Within a
-round its markers therefore do not fail the routing; the rule check reads
-them like any other. Every further round starts from the last round's database and routes
-again only the nets that a counted marker names, the held one among
-them, so that both wires of a marker are routed together, for at most
-eight rounds (``eco/route_eco.sh``). The router's passes stop at 24, since
-more passes cannot clear a marker against a held wire. The stage passes
-only when the rule check finds no marker on a routed net, so a held net
-beside a new wire may be routed again, and ``eco_routed_nets.txt`` lists
-every net that any round routed. The scratch session reads the SDC, so
-that the global router puts clock nets on the clock layers.
+corner spacing of M2 and M3 (0.02 um), so the routed database is checked
+again by the router's own rule check (``drt::check_drc``) around the
+routed nets (``eco/spacing_check.tcl``). The check session first drops
+every cell, wire and special wire more than one 5 um square away from a
+routed net's shapes, because on the whole top it needs about 16 GB, and
+it counts only markers that name a routed net; markers between held nets
+alone come from the dropped surroundings.
+
+Nearly every marker that the check finds is corner spacing between two
+line ends on neighbouring tracks: 0.018 um apart across the tracks and
+staggered by 0 to 0.008 um along them, where a new net reaches a
+new cell's pin at a point off the held wires' grid. Each such routed end
+is lengthened along its track by a patch on its own wire, to 0.002 um
+past the held end (``eco/corner_patch.tcl``), so that the two ends run
+side by side at the layer's 0.018 um spacing and no longer face corner
+to corner; the patch has the routed box's width, so the end stays a
+rectangle. Only nets that a round routed get a patch, never a net that
+no round routed, and the rule check runs again on the patched database.
+
+The router cannot move a held wire that blocks a routed net's pin either,
+and leaves markers there. Within a round its markers therefore do not fail
+the routing; the rule check reads them like any other. Every further round
+starts from the last round's database and routes again only the nets that
+a marker left after the patches names, the held one among them, so that
+both wires of a marker are routed together, for at most eight rounds
+(``eco/route_eco.sh``). The router's passes stop at 24, since more passes
+cannot clear a marker against a held wire. The stage passes only when the
+rule check finds no marker on a routed net, so a held net beside a new
+wire may be routed again, and ``eco_routed_nets.txt`` lists every net
+that any round routed. The scratch session reads the SDC, so that the
+global router puts clock nets on the clock layers.
+
+The ways that did not clear the markers are in the records of runs r18,
+r19 and r20: blockages or pads of held metal at the markers, rounds that
+route the marked nets again (the markers fell to 7 in eight rounds, then
+went 6, 6, 12 and 9), a router kept to M4 to M7, and held nets near the
+markers or all held nets kept as regular nets with their wires
+(``ECO_KEEP`` and ``ECO_KEEP_ALL`` of ``eco/route_changed.tcl``, which
+the stage does not set): the router then moved 39 to 460 held nets and
+left new markers.
 
 Each routing fails on any of the conditions in the table below, after
 printing all of them.
