@@ -32,3 +32,20 @@ sf_top,setup_slack_ns,0.069546
 sf_top,synth_cells,14973
 sf_top,timed_endpoints,18496
 sf_top,wire_length_um,260483
+sf_top_eco1,bench_decision_latency_cycles,8
+sf_top_eco1,bench_local_requests_per_cycle,1
+sf_top_eco1,bench_remote_requests_per_cycle,1
+sf_top_eco1,bench_same_slice_local_requests_per_cycle,0.451
+sf_top_eco1,cell_area_um2,2923.57
+sf_top_eco1,core_area_um2,135940
+sf_top_eco1,die_area_um2,136794
+sf_top_eco1,excepted_endpoints,1250
+sf_top_eco1,exceptions,16
+sf_top_eco1,hold_slack_ns,0.012113
+sf_top_eco1,max_delays_ns,5.111
+sf_top_eco1,period_ns,1.111
+sf_top_eco1,power_mw,168.519
+sf_top_eco1,setup_slack_ns,0.069833
+sf_top_eco1,synth_cells,14967
+sf_top_eco1,timed_endpoints,18528
+sf_top_eco1,wire_length_um,267018
