@@ -63,10 +63,15 @@ def read_run(run):
         release_run = report["release"]
         judged = {name: digest for name, digest in report["inputs"].items()
                   if name.endswith("/6_final.odb")}
+        # An ECO's run also reads its frozen start, another level's final
+        # database; the judged one lies in the folder named as the run.
+        if len(judged) > 1:
+            judged = {name: digest for name, digest in judged.items()
+                      if Path(name).parent.name == report["name"]}
     except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
         sys.exit(f"manifest: can't read the verdict in {report_path}: {error}")
     if len(judged) != 1:
-        sys.exit(f"manifest: {report_path} names {len(judged)} final databases, not one")
+        sys.exit(f"manifest: {report_path} names {len(judged)} final databases of its own, not one")
     judged_name, judged_digest = next(iter(judged.items()))
     return {
         "verdict": verdict,
