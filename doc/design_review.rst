@@ -97,13 +97,14 @@ pipeline model.
        per-slice credit logic runs on that slice's reset.
      - input credit checks at the end of every run and after each reset
        in ``core_reset`` and ``ring_reset``; four-state reset simulation
-       (not yet run)
+       (``reset_x``: PASS in r17 and r19, and ``reset_x_eco1`` in r19)
    * - R10
      - The skew budget leaves nothing for 5% OCV.
      - high
      - Nominal skew budget of 45 ps; skew measured late against early over
        every sink of both levels; top registers below the spine-centre tap.
-     - flat insertion and skew script (not yet run)
+     - flat insertion and skew script (``clock_flat``: insertion 452.7 ps,
+       skew 94.2 ps in r17; 453.0 ps and 94.3 ps in r19)
    * - R11
      - One lookup slot per slice cannot carry a local and a remote stream
        into one slice.
@@ -310,8 +311,10 @@ ECO itself is described in the release 1.1 ECO document.
        without patches at 56, 31, 30, 20, 19, 11, 8 and 7 markers, then
        failed); r20 (patches cleared all 47 corner markers of r19's round 1
        and all 7 of its round 8; held nets kept regular instead moved 39
-       to 460 held nets and left new markers); the frozen check and goals
-       of ``sf_top_eco1``
+       to 460 held nets and left new markers); r19 with the patches
+       (routing passed in round 2: 257 nets routed, one of them held;
+       sign-off routing check 0 violations, 0 opens, 0 shorts; frozen 7
+       of 7; ``nets_rerouted`` 315 of at most 371; flat skew 94.3 ps)
    * - E2
      - Replacing the cone of ``response_data`` bits leaves 1.0 gates
        without a load; sweeping them fails "no start cell removed", and
@@ -329,8 +332,9 @@ ECO itself is described in the release 1.1 ECO document.
        passes the start that its start check found, and the insertion
        stage fails when its lists differ from that table.
        ``cells_removed`` is bounded by the list and ``cells_moved`` is 0.
-     - frozen check of ``sf_top_eco1`` (r18: 7 of 7 items; r19 did not
-       reach it); the goals of ``sf_top_eco1``
+     - frozen check of ``sf_top_eco1`` (r18 and r19: 7 of 7 items); the
+       goals of ``sf_top_eco1`` (r19: 154 cells added, 58 removed, none
+       moved)
    * - E3
      - Fence bits in ``CONTROL`` would break the 1.0 ring case, which
        writes all ones to ``CONTROL`` and expects 0x3, and would fence
@@ -369,4 +373,7 @@ ECO itself is described in the release 1.1 ECO document.
        (``make clock_flat_eco1``), and the clock-balance stage is to run
        again if the skew is above 95 ps.
      - ``clock_flat_eco1`` in ``make signoff`` (r18: 94.2 ps, insertion
-       452.8 ps, the 8 new flops included; r19 did not reach it)
+       452.8 ps, the 8 new flops included; r19: 94.3 ps, insertion
+       453.0 ps at 37,853 flops, 8 more than 1.0, margin 5.7 ps, the same
+       latest sink as 1.0); ``scan_shift_top_eco1`` (r19: 17 of 17
+       chains, chain 1 2,373 long with the 8 new flops)

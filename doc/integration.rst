@@ -54,11 +54,10 @@ measure again keep the run that measured them.
 1.1 Views of release 1.1
 ------------------------
 
-Release 1.1 adds the slice fence as an ECO on the routed 1.0 top. It is
-not signed off yet (run r19), so its views have not been handed off, and
-``make handoff``, which now writes the 1.1 views, stops at its check
-until the ``sf_top_eco1`` run passes; the views of release 1.0 above
-stand. The slice is unchanged, so its views are those of release 1.0. The top's GDS, LEF,
+Release 1.1 adds the slice fence as an ECO on the routed 1.0 top. It was
+signed off in release run r19, whose ``make handoff`` then wrote its
+views at commit 9622456 and passed its check (46 items). The slice is unchanged, so its
+views are those of release 1.0. The top's GDS, LEF,
 Liberty models, netlists and SPEF are written from the ECO'd top in
 ``build/sf_top_eco1/``, which ``make handoff`` builds first with ``make
 eco``. The top's Liberty models still time the slices with the 1.0 top's

@@ -39,5 +39,6 @@ r17    sf_top       sign-off      +69.5     0        +12.3   0         0      13
 r18    sf_top_eco1  final         +68.1     0        +12.1   0         39     --            ``r18_fence_eco.rst``
 r19    sf_slice     sign-off      +30.7     0        +11.4   0         0      11,899        ``r19_release.rst``
 r19    sf_top       sign-off      +71.2     0        +12.6   0         0      136,794       ``r19_release.rst``
-r19    sf_top_eco1  routing       --        --       --      --        31     --            ``r19_release.rst``
+r19    sf_top_eco1  sign-off      +69.8     0        +12.1   0         0      136,794       ``r19_release.rst``
+r20    sf_top_eco1  routing       --        --       --      --        0      --            ``r20_corner_patch.rst``
 =====  ===========  ============  ========  =======  ======  ========  =====  ============  ============================

@@ -13,12 +13,12 @@ Release 1.1 adds a per-slice fence: the register `FENCE` at ring register
 0x01 takes chosen slices out of service while the other slices keep
 filtering. It is made as an ECO on the signed-off top of release 1.0,
 whose RTL, scripts and databases stay as they were and still rebuild
-(`doc/eco.rst`). Release 1.1 is not signed off. In a sign-off trial on
-r17's start (r18) its bench, equivalence, frozen, timing, electrical and
-LVS checks passed, but the routing of its changed nets has not yet been
-brought to zero rule markers (see Open items).
+(`doc/eco.rst`). Release 1.1 is signed off and handed off at commit 9622456 (release run
+r19, in invocations of one clone and build folder; see Releases).
 
 ![Routed block of release 1.0: eight slices about the spine, r16 and r17 (the same layout)](runs/sf_top_routed.png)
+
+![Routed ECO'd top of release 1.1 over the routed slices, r19; at this scale it looks as 1.0 does](runs/sf_top_eco1_routed.png)
 
 ## Releases
 
@@ -30,7 +30,7 @@ an empty build folder, `SIGNOFF_FLAGS=--release make -j3 signoff` and
 | Release | Commit | Content | Release run | Result |
 | --- | --- | --- | --- | --- |
 | 1.0 | 93b4de9 | both levels from the RTL to GDS | r17 | SIGNOFF PASS at `sf_slice` (28 passed) and `sf_top` (29 passed), own checks 11 of 11, hand-off check 38 items |
-| 1.1 | not released | 1.0 with the slice fence, an ECO on the routed 1.0 top (`sf_top_eco1`) | r19 | not signed off: the 1.0 part of r19 signed off both levels again (13 of 13); the ECO's routing stage failed with 7 markers left after its eight rounds (56, 31, 30, 20, 19, 11, 8, 7), so `sf_top_eco1`'s sign-off run, the 1.1 own checks and the 1.1 hand-off did not run |
+| 1.1 | 9622456 | 1.0 with the slice fence, an ECO on the routed 1.0 top (`sf_top_eco1`) | r19 (one clone and build folder, invocations at successive commits) | SIGNOFF PASS at `sf_slice` (28 passed) and `sf_top` (29 passed) at e01f913 and at `sf_top_eco1` (30 passed) at bee9825; own checks 11 of 11 on 1.0 and 8 of 8 on 1.1; hand-off check 46 items at 9622456 (the commits after e01f913 change no stage's key) |
 
 The 1.0 top does not come out the same in every build. Its clock-tree
 stage gave three different databases from the same inputs in five runs on
@@ -45,15 +45,15 @@ checksums of each start that a release run signed off (r17 and r19; the
 other machine's build is not recorded, since its DEFs are not at hand),
 and the ECO stops on any other start (`tests/eco_start_fault.sh`); it
 stopped so on r19's start before that start was recorded. Release 1.1 was
-being built on the start that r19 found when the run ended.
+built and signed off on r19's start.
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`). The table
 gives release 1.0 as its release run r17 measured it, with the 1.0 part
 of r19 where it measured a top that came out differently; the rows marked
-1.1 come from the ECO trials on r17's start (r18), which are not a
-release run. Sign-off figures are the sign-off command's own, at SS with
+1.1 come from release run r19 on its own start, with the trials on
+r17's start (r18) where r19 did not measure a figure. Sign-off figures are the sign-off command's own, at SS with
 5% OCV for setup and at FF for hold.
 
 | Target | Limit | Measured | Run |
@@ -89,12 +89,12 @@ release run. Sign-off figures are the sign-off command's own, at SS with
 | Insertion delay, skew, flat | 590 ps, 100 ps | 452.7 ps, 94.2 ps (r14: 475.2 ps, 134.1 ps; r15: 447.4 ps, 93.0 ps) | r16, r17 |
 | Flat timing, both levels | 0 ps | func setup +64.9 ps (SS), hold +28.8 ps (SS), +11.2 ps (FF); shift setup +815.3 ps, hold +37.3 ps (SS), +13.5 ps (FF) | r17 |
 | Sign-off, 1.0 | SIGNOFF PASS | from a clean checkout under the release bars: slice PASS, 28 passed; top PASS, 29 passed (the lock check is not applicable in the clone; in the working checkout `signoff lock` gives LOCK PASS); own checks 11 of 11 | r17, r19 |
-| 1.1: cone and cells | bounded from the cone | 32 changed endpoints; 138 gates, 8 registers and 8 repeaters added (bound 170), 58 start gates removed (bound 58), no start cell moved | r18, r19 |
-| 1.1: nets routed again | bound 371 | 256 in the first round, no held net changed outside the list | r18, r19 |
-| 1.1: router and rule markers | 0 | not met: 39 M2 and M3 corner-spacing markers between new and held wires at sign-off (r18); in r19 the routing stage's eight rounds left 56, 31, 30, 20, 19, 11, 8 and 7 | r18, r19 |
-| 1.1: top timing, final stage | 0 ps | func setup +68.1 ps (SS), hold +30.4 ps (SS), +12.1 ps (FF); shift hold +13.4 ps (FF) | r18 |
-| 1.1: flat clock | 590 ps, 100 ps | insertion 452.8 ps, skew 94.2 ps (margin 5.8 ps), the 8 new flops included | r18 |
-| 1.1: sign-off trial | SIGNOFF PASS | FAIL on routing only among the checks that finished: equivalence against the resynthesized patched RTL, frozen (7 of 7), bench (16 of 16), coverage, mutants, crossings, electrical, slack, grid, power, IR drop and LVS passed; DRC, the goals and the levels check had not finished when the run was stopped | r18 |
+| 1.1: cone and cells | bounded from the cone | 32 changed endpoints; 138 gates, 8 registers and 8 repeaters added (sign-off: 154 cells added, bound 170), 58 start gates removed (bound 58), no start cell moved (bound 0) | r18, r19 |
+| 1.1: nets routed again | bound 371 | the routing stage routed 257 nets (256 listed and one held net beside a pin); the sign-off command counts 315 rerouted, 58 more, as many as the gates removed (not checked net by net) | r19 |
+| 1.1: router and rule markers | 0 | 0 after round 2: 56 after round 1, 47 corner markers patched, 9 left, routed again in round 2, 2 more patched (the routing stage's rule check); sign-off routing check 0 violations, 0 opens, 0 shorts; DRC deck 0 on 281 windows | r19, r20 |
+| 1.1: top timing, final stage | 0 ps | func setup +69.8 ps (SS), hold +30.5 ps (SS), +12.1 ps (FF); shift hold +13.6 ps (FF) | r19 |
+| 1.1: flat clock | 590 ps, 100 ps | insertion 453.0 ps, skew 94.3 ps (margin 5.7 ps) at 37,853 flops, the 8 new flops included | r19 |
+| 1.1: sign-off and own checks | SIGNOFF PASS, every own check | `sf_top_eco1`: SIGNOFF PASS, 30 passed, at bee9825; setup +69.8 ps (SS), hold +12.1 ps (FF); own checks of 1.1 8 of 8 (scan shift 17 of 17 chains, chain 1 2,373 long; reset; SLVT 10.10%; flat clock; flat timing func setup +64.9 ps, hold +30.2 ps (SS), +11.1 ps (FF), shift hold +13.5 ps (FF)) | r19 |
 
 The block is smaller than the planned 179,000 cells: even at the largest
 accepted tracker depth of 48 the slice synthesizes to 14,837 cells. No
@@ -121,20 +121,25 @@ logic was added to reach a size.
   only the changed nets instead (`eco/route_changed.tcl`), but the 1.0
   stage keeps its own routing, since its script is in the keys of 1.0's
   stages.
-- Release 1.1 is not signed off. The ECO's scratch router keeps no
-  corner spacing to held wires and cannot move a held wire that blocks a
-  pin, so the routing stage checks the rules around the new wires and
-  routes the nets that the markers name again, held ones among them, in
-  further rounds. In the sign-off trial on r17's start (r18) 39 M2 and M3
-  corner-spacing markers remained, and four ways to clear them were tried
-  (blockages, pads of held metal, rounds that route the whole list again
-  with the named held nets, rounds that route only the named nets from
-  the last round's database). The last, the stage as it stands, went from
-  56 to 31, 30, 20, 19, 11, 8 and 7 markers in its eight rounds in r19,
-  too slowly, and failed. The held nets that the rounds route again are not
-  bounded by the cone; the `nets_rerouted` goal allows a third more than
-  the cone gives for them. A clock net with a non-default rule among the
-  routed nets was not tried with real wires.
+- The 1.1 ECO's scratch router keeps no corner spacing to held wires, so
+  the routing stage checks the rules around the new wires with the
+  router's own check and lengthens each routed line end that faces a held
+  one corner to corner by a patch of 0.002 to 0.010 um along its track
+  (`eco/corner_patch.tcl`, run r20). That check's findings depend on the
+  window that it is given (r20, trial B): the stage's window is the whole
+  die on a design cut to the routed nets' surroundings, and the sign-off
+  run's routing check on the whole ECO'd top found nothing (r19). Held
+  nets kept as regular nets beside the new wires were tried instead and
+  made the router move 39 to 460 held nets (r20). A clock net with a
+  non-default rule among the routed nets was not tried with real wires.
+- Release 1.1's release run r19 was not one invocation from an empty
+  folder: 1.0 was built and signed off at f9b4b46, and the ECO, the
+  three sign-off runs and the own checks in later invocations in the same
+  clone and build folder, at the commits of its record, while the ECO's
+  routing stage, its scan chain files, the pending list and the record
+  were fixed. No single `make signoff` from an empty folder at the 1.1
+  commit has run; one would also rebuild the 1.0 top, which may come out
+  as a start that `eco/starts.txt` does not hold, and the ECO then stops.
 - The 1.1 ECO repairs no timing after routing: the final stage's timing
   and the sign-off run are read, and in r18 and r19 nothing was short. A
   change with a short path would need a repair step that is not built.
@@ -231,8 +236,8 @@ under which nothing may be open. `make handoff` writes the
 integration views of release 1.1 (the slice and the ECO'd top) into
 `build/handoff/` with a manifest that names the release, the commit and
 the three runs' verdicts, and that its own check reads
-(`doc/integration.rst`); the check fails until `sf_top_eco1` is signed
-off, and the 1.0 views of r17 stand until then. Stages run at `THREADS`
+(`doc/integration.rst`); the check fails unless all three runs passed,
+and in r19 it passed 46 items on the 1.1 views. Stages run at `THREADS`
 (8) threads and the top's routing at `TOP_ROUTE_THREADS` (14); a stage
 repeats its result exactly only at the same count, and the count is part
 of its key. In the release run (r17), on 15 cores, the slice took 42
