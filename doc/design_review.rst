@@ -357,10 +357,14 @@ ECO itself is described in the release 1.1 ECO document.
        start check stops the chain on any other pair. The difference was
        traced to the top's clock-tree stage, which did not repeat itself
        on one machine (three different databases from the same inputs in
-       five runs, r19); it is not removed, because that would change the
-       1.0 scripts and their signed-off layout.
-     - ``tests/eco_start_fault.sh`` (``make own_faults``); r19, where the
-       check stopped the chain on the rebuilt start before it was recorded
+       five runs, r19; six in nine runs with r21's, alike in cells and
+       places but for the names of 23 hold buffers and the orientation of
+       up to two cells, and not tied to address-space randomization); it
+       is not removed, because that would change the 1.0 scripts and
+       their signed-off layout.
+     - ``tests/eco_start_fault.sh`` (``make own_faults``); r19 and r21,
+       where the check stopped the chain on the rebuilt start before it
+       was signed off and recorded
    * - E5
      - Eight new flops and about 25 um of branch on one 10-sink leaf add
        about 8 fF, and the smallest tree buffer then arrives about 11 ps
@@ -375,5 +379,6 @@ ECO itself is described in the release 1.1 ECO document.
      - ``clock_flat_eco1`` in ``make signoff`` (r18: 94.2 ps, insertion
        452.8 ps, the 8 new flops included; r19: 94.3 ps, insertion
        453.0 ps at 37,853 flops, 8 more than 1.0, margin 5.7 ps, the same
-       latest sink as 1.0); ``scan_shift_top_eco1`` (r19: 17 of 17
-       chains, chain 1 2,373 long with the 8 new flops)
+       latest sink as 1.0; r21: 93.1 ps, insertion 447.3 ps, margin
+       6.9 ps); ``scan_shift_top_eco1`` (r19 and r21: 17 of 17 chains,
+       chain 1 2,373 long with the 8 new flops)

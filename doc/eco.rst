@@ -52,6 +52,16 @@ of the final DEF of both levels for each start that a release run signed
 off, and ``eco/check_start.sh`` stops the chain when the rebuilt pair is
 not among them.
 
+The top's clock-tree stage does not repeat itself from run to run (six
+databases in nine runs on one machine, ``runs/r21_release.rst``), so a
+build from an empty folder most often stops here. Such a start is signed
+off first: ``make signoff_sf_top signoff_checks`` under the release bars
+in the same build folder. Once both pass, its pair goes into
+``eco/starts.txt`` under the run's name, with its frozen table
+``signoff/sf_top_eco1.frozen_RUN.toml`` as ``eco/frozen_table.py`` writes
+it from the insertion's lists (the insertion stage compares the two), and
+``make signoff`` runs again in the same folder. Release run r21 went so.
+
 3 Changed cones
 ===============
 

@@ -55,8 +55,12 @@ measure again keep the run that measured them.
 ------------------------
 
 Release 1.1 adds the slice fence as an ECO on the routed 1.0 top. It was
-signed off in release run r19, whose ``make handoff`` then wrote its
-views at commit 9622456 and passed its check (46 items). The slice is unchanged, so its
+signed off in release run r21, whose ``make handoff`` then wrote its
+views at commit 5a954fe and passed its check (46 items); an earlier
+release run, r19, did so at 9622456 on another 1.0 start. The ECO'd
+top's layout follows the 1.0 start that the build found
+(``doc/eco.rst``, section 2), so its GDS and DEF checksums are those of
+the release record. The slice is unchanged, so its
 views are those of release 1.0. The top's GDS, LEF,
 Liberty models, netlists and SPEF are written from the ECO'd top in
 ``build/sf_top_eco1/``, which ``make handoff`` builds first with ``make

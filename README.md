@@ -13,12 +13,14 @@ Release 1.1 adds a per-slice fence: the register `FENCE` at ring register
 0x01 takes chosen slices out of service while the other slices keep
 filtering. It is made as an ECO on the signed-off top of release 1.0,
 whose RTL, scripts and databases stay as they were and still rebuild
-(`doc/eco.rst`). Release 1.1 is signed off and handed off at commit 9622456 (release run
-r19, in invocations of one clone and build folder; see Releases).
+(`doc/eco.rst`). Release 1.1 is signed off and handed off at commit
+5a954fe (release run r21: one clone and one build folder from empty, in
+three invocations, since the rebuilt 1.0 top was a start not yet
+recorded; see Releases).
 
 ![Routed block of release 1.0: eight slices about the spine, r16 and r17 (the same layout)](runs/sf_top_routed.png)
 
-![Routed ECO'd top of release 1.1 over the routed slices, r19; at this scale it looks as 1.0 does](runs/sf_top_eco1_routed.png)
+![Routed ECO'd top of release 1.1 over the routed slices, r21; at this scale it looks as 1.0 does](runs/sf_top_eco1_routed.png)
 
 ## Releases
 
@@ -30,30 +32,36 @@ an empty build folder, `SIGNOFF_FLAGS=--release make -j3 signoff` and
 | Release | Commit | Content | Release run | Result |
 | --- | --- | --- | --- | --- |
 | 1.0 | 93b4de9 | both levels from the RTL to GDS | r17 | SIGNOFF PASS at `sf_slice` (28 passed) and `sf_top` (29 passed), own checks 11 of 11, hand-off check 38 items |
-| 1.1 | 9622456 | 1.0 with the slice fence, an ECO on the routed 1.0 top (`sf_top_eco1`) | r19 (one clone and build folder, invocations at successive commits) | SIGNOFF PASS at `sf_slice` (28 passed) and `sf_top` (29 passed) at e01f913 and at `sf_top_eco1` (30 passed) at bee9825; own checks 11 of 11 on 1.0 and 8 of 8 on 1.1; hand-off check 46 items at 9622456 (the commits after e01f913 change no stage's key) |
+| 1.1 | 5a954fe | 1.0 with the slice fence, an ECO on the routed 1.0 top (`sf_top_eco1`) | r21 (one clone, build folder from empty; 1.0 built and signed off at c48051e, its new start then recorded, and the whole `make signoff` run again at 5a954fe) | SIGNOFF PASS at `sf_slice` (28 passed), `sf_top` (29 passed) and `sf_top_eco1` (30 passed) in one `make signoff` at 5a954fe; own checks 11 of 11 on 1.0 and 8 of 8 on 1.1; hand-off check 46 items. An earlier release run, r19, signed off 1.1 on r19's start at 9622456 |
 
 The 1.0 top does not come out the same in every build. Its clock-tree
-stage gave three different databases from the same inputs in five runs on
-one machine (r19), and the top's detailed routing, clock balance and
-figures follow from it: r14 and a later build of 93b4de9 on another
+stage gave six different databases from the same inputs in nine runs on
+one machine (r19, r21); they hold the same cells in the same places but
+name up to 23 hold buffers differently and turn up to two cells the other
+way, also with address-space randomization off (r21). The top's detailed
+routing, clock balance and figures follow from it: r14 and a later build of 93b4de9 on another
 machine routed with 6,986 markers after the first pass (top setup
 +80.5 ps, flat skew 93.0 ps), r16 and r17 with 6,990 (+69.5 ps, 94.2 ps)
-and r19 with 6,928 (+71.2 ps, 94.3 ps). Each was signed off. The cause
+r19 with 6,928 (+71.2 ps, 94.3 ps) and r21 with 6,856 (+77.2 ps,
+93.1 ps). Each was signed off. The cause
 lies in the 1.0 scripts and is not removed, since that would change the
 signed-off layout; instead `eco/starts.txt` records the final DEF
-checksums of each start that a release run signed off (r17 and r19; the
+checksums of each start that a release run signed off (r17, r19 and r21; the
 other machine's build is not recorded, since its DEFs are not at hand),
 and the ECO stops on any other start (`tests/eco_start_fault.sh`); it
-stopped so on r19's start before that start was recorded. Release 1.1 was
-built and signed off on r19's start.
+stopped so on r19's and on r21's start before each was recorded. A build
+from an empty folder therefore most often stops there: the rebuilt top is
+signed off with `make signoff_sf_top signoff_checks`, its start recorded
+with its frozen table, and `make signoff` run again (`doc/eco.rst`,
+section 2). Release 1.1 was built and signed off so on r21's start.
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`). The table
 gives release 1.0 as its release run r17 measured it, with the 1.0 part
 of r19 where it measured a top that came out differently; the rows marked
-1.1 come from release run r19 on its own start, with the trials on
-r17's start (r18) where r19 did not measure a figure. Sign-off figures are the sign-off command's own, at SS with
+1.1 come from release run r21 on its own start, with r19 and the trials
+on r17's start (r18) where r21 did not measure a figure. Sign-off figures are the sign-off command's own, at SS with
 5% OCV for setup and at FF for hold.
 
 | Target | Limit | Measured | Run |
@@ -89,12 +97,12 @@ r17's start (r18) where r19 did not measure a figure. Sign-off figures are the s
 | Insertion delay, skew, flat | 590 ps, 100 ps | 452.7 ps, 94.2 ps (r14: 475.2 ps, 134.1 ps; r15: 447.4 ps, 93.0 ps) | r16, r17 |
 | Flat timing, both levels | 0 ps | func setup +64.9 ps (SS), hold +28.8 ps (SS), +11.2 ps (FF); shift setup +815.3 ps, hold +37.3 ps (SS), +13.5 ps (FF) | r17 |
 | Sign-off, 1.0 | SIGNOFF PASS | from a clean checkout under the release bars: slice PASS, 28 passed; top PASS, 29 passed (the lock check is not applicable in the clone; in the working checkout `signoff lock` gives LOCK PASS); own checks 11 of 11 | r17, r19 |
-| 1.1: cone and cells | bounded from the cone | 32 changed endpoints; 138 gates, 8 registers and 8 repeaters added (sign-off: 154 cells added, bound 170), 58 start gates removed (bound 58), no start cell moved (bound 0) | r18, r19 |
-| 1.1: nets routed again | bound 371 | the routing stage routed 257 nets (256 listed and one held net beside a pin); the sign-off command counts 315 rerouted, 58 more, as many as the gates removed (not checked net by net) | r19 |
-| 1.1: router and rule markers | 0 | 0 after round 2: 56 after round 1, 47 corner markers patched, 9 left, routed again in round 2, 2 more patched (the routing stage's rule check); sign-off routing check 0 violations, 0 opens, 0 shorts; DRC deck 0 on 281 windows | r19, r20 |
-| 1.1: top timing, final stage | 0 ps | func setup +69.8 ps (SS), hold +30.5 ps (SS), +12.1 ps (FF); shift hold +13.6 ps (FF) | r19 |
-| 1.1: flat clock | 590 ps, 100 ps | insertion 453.0 ps, skew 94.3 ps (margin 5.7 ps) at 37,853 flops, the 8 new flops included | r19 |
-| 1.1: sign-off and own checks | SIGNOFF PASS, every own check | `sf_top_eco1`: SIGNOFF PASS, 30 passed, at bee9825; setup +69.8 ps (SS), hold +12.1 ps (FF); own checks of 1.1 8 of 8 (scan shift 17 of 17 chains, chain 1 2,373 long; reset; SLVT 10.10%; flat clock; flat timing func setup +64.9 ps, hold +30.2 ps (SS), +11.1 ps (FF), shift hold +13.5 ps (FF)) | r19 |
+| 1.1: cone and cells | bounded from the cone | 32 changed endpoints; 138 gates, 8 registers and 8 repeaters added (sign-off: 154 cells added, bound 170), 58 start gates removed (bound 58), no start cell moved (bound 0) | r18, r19, r21 |
+| 1.1: nets routed again | bound 371 | the routing stage routed 256 nets (the listed nets, in one round); the sign-off command counts 314 rerouted: the routed nets and the 58 nets of 1.0 that the ECO removed. Net by net on r19's DEFs (315 = 257 + 58): 154 new, 103 with new wiring, and 58 gone, 46 between removed gates and 12 from a removed gate to a kept register, whose input now has a new net | r21, r19 |
+| 1.1: router and rule markers | 0 | 0 after round 1: 43 corner markers patched on 30 nets, none left (the routing stage's rule check); sign-off routing check 0 violations, 0 opens, 0 shorts; DRC deck 0 on 281 windows (r19 on its start: 56 after round 1, 47 patched, 0 after round 2) | r21, r19, r20 |
+| 1.1: top timing, final stage | 0 ps | func setup +75.7 ps (SS), hold +29.8 ps (SS), +11.9 ps (FF); shift hold +13.0 ps (FF) | r21 |
+| 1.1: flat clock | 590 ps, 100 ps | insertion 447.3 ps, skew 93.1 ps (margin 6.9 ps) at 37,853 flops, the 8 new flops included, and 40 SRAM clock pins | r21 |
+| 1.1: sign-off and own checks | SIGNOFF PASS, every own check | `sf_top_eco1`: SIGNOFF PASS, 30 passed, at 5a954fe; frozen 7 of 7, no start cell moved; equivalence 6 of 6; setup +75.7 ps (SS), hold +11.9 ps (FF); own checks of 1.1 8 of 8 (scan shift 17 of 17 chains, chain 1 2,373 long; reset; SLVT 10.10%; flat clock; flat timing func setup +64.9 ps, hold +25.4 ps (SS), +11.9 ps (FF), shift hold +13.5 ps (FF)) | r21 |
 
 The block is smaller than the planned 179,000 cells: even at the largest
 accepted tracker depth of 48 the slice synthesizes to 14,837 cells. No
@@ -132,16 +140,18 @@ logic was added to reach a size.
   nets kept as regular nets beside the new wires were tried instead and
   made the router move 39 to 460 held nets (r20). A clock net with a
   non-default rule among the routed nets was not tried with real wires.
-- Release 1.1's release run r19 was not one invocation from an empty
-  folder: 1.0 was built and signed off at f9b4b46, and the ECO, the
-  three sign-off runs and the own checks in later invocations in the same
-  clone and build folder, at the commits of its record, while the ECO's
-  routing stage, its scan chain files, the pending list and the record
-  were fixed. No single `make signoff` from an empty folder at the 1.1
-  commit has run; one would also rebuild the 1.0 top, which may come out
-  as a start that `eco/starts.txt` does not hold, and the ECO then stops.
+- Release 1.1's release run r21 ran from one clone and one empty build
+  folder but not as one invocation: the rebuilt 1.0 top was a start that
+  `eco/starts.txt` did not hold, so the ECO's start check stopped the
+  chain after 1.0 was built; the top was signed off, the start recorded
+  (5a954fe), and the whole `make signoff` then passed at 5a954fe in the
+  same folder. The single invocation from empty can pass only when the
+  rebuild lands on a recorded start, which six different databases in
+  nine runs of the top's clock-tree stage make unlikely. A chain that
+  signs off the rebuilt top first and then starts the ECO from it, with
+  its frozen table written rather than compared, is not built.
 - The 1.1 ECO repairs no timing after routing: the final stage's timing
-  and the sign-off run are read, and in r18 and r19 nothing was short. A
+  and the sign-off run are read, and in r18, r19 and r21 nothing was short. A
   change with a short path would need a repair step that is not built.
 - 1,350 hold buffers remain at the top (r14, r16, r17), 709 of them on scan hops.
   After the chains were ordered by clock leaf, 757 hops still cross
@@ -160,14 +170,14 @@ logic was added to reach a size.
   switches assertions off until the core reset is released, and only
   `sf_bypass_queue` was changed.
 - The top's clock-tree stage does not repeat itself from run to run
-  (section Releases): with the same inputs it gave r17's database in three
-  runs on one machine and two others in two runs, the difference showing
-  first in the last mirroring step's count (8,001 against 8,002 cells) and
-  HPWL. The mirroring step repeated itself exactly on one saved database
-  in five runs at 1 and 8 threads, so the variation lies in the database
-  that timing repair and legalization leave, which their printed figures
-  do not show; it was not traced further. The 1.0 top is therefore one of
-  several signed-off layouts, and a build of 1.1 needs a recorded start.
+  (section Releases): with the same inputs it gave six databases in
+  nine runs on one machine (r19, r21). They hold the same cells at the
+  same places and differ in which hold buffer carries which of up to 23
+  names and in the orientation of up to two cells; three runs with
+  address-space randomization off gave three different ones (r21). The order in
+  which the hold repair creates its buffers was not traced into OpenROAD.
+  The 1.0 top is therefore one of several signed-off layouts, and a build
+  of 1.1 needs a recorded start.
 - The levels' floorplan, placement and clock tree scripts still repeat
   each other in parts (the scan swap, timing repair and reports), as do
   the two scan stitchers' checks, and the clock-balance stage's arrival
