@@ -345,6 +345,7 @@ own_faults: slice_final
 	tests/flat_timing_fault.sh $(TOP_FINAL_V) $(TOP_FINAL_SPEF)
 	tests/sync_chain_fault.sh $(TOP)
 	tests/eco_start_fault.sh $(TOP)/6_final.def $(SLICE)/6_final.def
+	tests/eco_start_report_fault.sh
 
 # -----------------------------------------------------------------------------
 # Everything

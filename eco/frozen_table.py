@@ -12,8 +12,13 @@ for line in open(sinks_path):
     if fields and fields[0] != "register" and fields[0].replace("\\", "") not in sinks:
         sinks.append(fields[0].replace("\\", ""))
 
-print(f"# Frozen table of sf_top_eco1 on the 1.0 start of release run {run}, written by")
-print("# eco/frozen_table.py from the ECO's lists of removed gates and new clock sinks")
+if run == "new":
+    print("# Frozen table of sf_top_eco1 on a 1.0 start that this build signed off and")
+    print("# eco/starts.txt does not yet hold, written by eco/frozen_table.py from the")
+    print("# ECO's lists of removed gates and new clock sinks")
+else:
+    print(f"# Frozen table of sf_top_eco1 on the 1.0 start of release run {run}, written by")
+    print("# eco/frozen_table.py from the ECO's lists of removed gates and new clock sinks")
 print()
 print("[frozen]")
 print('start  = "build/sf_top/6_final.odb"')

@@ -36,10 +36,18 @@ $(ECO)/synth.$(ECO_SYNTH_KEY).done: | $(ECO_SOURCE_DONE)
 # Start
 # -----------------------------------------------------------------------------
 # The rebuilt 1.0 top and slice must be a start that a release run signed
-# off (eco/starts.txt).
-$(ECO)/start.$(ECO_START_KEY).done: $(TOP)/final.$(TOP_FINAL_KEY).done $(SLICE)/final.$(SLICE_FINAL_KEY).done
+# off (eco/starts.txt), or one that the sign-off runs of this build folder
+# passed under the release bars. Under make signoff the check therefore
+# waits for the top's sign-off run (which waits for the slice's); the ECO
+# then starts from whichever start the rebuild found, and a new start's
+# line for eco/starts.txt is left in $(ECO)/start_entry.txt.
+ECO_START_AFTER := $(if $(filter signoff,$(MAKECMDGOALS)),signoff_sf_top)
+
+$(ECO)/start.$(ECO_START_KEY).done: $(TOP)/final.$(TOP_FINAL_KEY).done $(SLICE)/final.$(SLICE_FINAL_KEY).done \
+                                    | $(ECO_START_AFTER)
 	$(call run_stage,sf_top_eco1 start check,$(ECO)/logs/0_start.log,$(ECO)/start, \
-	  eco/check_start.sh $(TOP)/6_final.def $(SLICE)/6_final.def)
+	  PYTHON=$(PYTHON) eco/check_start.sh $(TOP)/6_final.def $(SLICE)/6_final.def eco/starts.txt \
+	    $(BUILD)/signoff $(ECO)/start_entry.txt)
 	@tail -n 1 $(ECO)/logs/0_start.log
 
 # -----------------------------------------------------------------------------
@@ -48,8 +56,10 @@ $(ECO)/start.$(ECO_START_KEY).done: $(TOP)/final.$(TOP_FINAL_KEY).done $(SLICE)/
 # The changed registers' cones, from the two netlists, go into the routed
 # 1.0 top; the new cells are placed with every start cell locked, hung on
 # clock leaves and stitched into the chains. Nothing is routed yet. The
-# stage fails when the gates it removed or the sinks it added are not
-# those of the committed frozen table for its start.
+# frozen table is written from the gates it removed and the sinks it added
+# ($(ECO)/frozen_start.toml); on a recorded start the stage fails when it
+# differs from the committed table of that start. A new start's table is
+# the one its sign-off run reads, and is committed when the start is.
 TOP_CLOCK_ROUND = $(shell sed -n -E 's/^round ([0-9]+) applied.*/\1/p' $(TOP)/clock_balance.rpt)
 
 $(ECO)/insert.$(ECO_INSERT_KEY).done: $(ECO)/synth.$(ECO_SYNTH_KEY).done $(ECO)/start.$(ECO_START_KEY).done \
@@ -61,8 +71,10 @@ $(ECO)/insert.$(ECO_INSERT_KEY).done: $(ECO)/synth.$(ECO_SYNTH_KEY).done $(ECO)/
 	      SINKS=$(TOP)/clock_balance/round_$(TOP_CLOCK_ROUND).sinks SCAN_ORDER=$(TOP)/scan_order.txt \
 	      openroad -no_init -exit eco/insert.tcl && \
 	    run=$$(sed -n 's/^check_start: PASS, the start of release run //p' $(ECO)/logs/0_start.log) && \
-	    $(PYTHON) eco/frozen_table.py $(ECO)/eco_removed.txt $(ECO)/eco_sinks.txt $$run \
-	      | diff - signoff/sf_top_eco1.frozen_$$run.toml; })
+	    $(PYTHON) eco/frozen_table.py $(ECO)/eco_removed.txt $(ECO)/eco_sinks.txt $${run:-new} \
+	      > $(ECO)/frozen_start.toml && \
+	    if [ -n "$$run" ]; then diff $(ECO)/frozen_start.toml signoff/sf_top_eco1.frozen_$$run.toml; \
+	    else grep -q '^check_start: PASS. a start that this build signed off' $(ECO)/logs/0_start.log; fi; })
 	@grep -E "^eco: " $(ECO)/logs/5_1_insert.log
 
 # Scan chain report and order of the ECO'd top: the 1.0 top's chains with

@@ -31,10 +31,19 @@ run_level() {
   rm -f "$folder/$name.log" "$folder/$name.rc"
   echo "== signoff $name"
   # SIGNOFF_FLAGS adds flags to each level's run: --release for the release run.
-  # The ECO'd top is judged against the 1.0 start that its start check found.
+  # The ECO'd top is judged against the 1.0 start that its start check
+  # found, with that start's frozen table; with no start found the table
+  # is empty and the run fails.
   local vars=()
   if [ "$name" = sf_top_eco1 ]; then
-    vars=(-D "start=$(sed -n 's/^check_start: PASS, the start of release run //p' "$build/sf_top_eco1/logs/0_start.log" 2>/dev/null)")
+    local start_log=$build/sf_top_eco1/logs/0_start.log start_run frozen=
+    start_run=$(sed -n 's/^check_start: PASS, the start of release run //p' "$start_log" 2>/dev/null)
+    if [ -n "$start_run" ]; then
+      frozen=signoff/sf_top_eco1.frozen_$start_run.toml
+    elif grep -q '^check_start: PASS, a start that this build signed off' "$start_log" 2>/dev/null; then
+      frozen=$build/sf_top_eco1/frozen_start.toml
+    fi
+    vars=(-D "frozen=$frozen")
   fi
   # shellcheck disable=SC2086
   signoff run "signoff/$name.toml" "${vars[@]}" --out "$folder/$name" -j "${THREADS:-8}" ${SIGNOFF_FLAGS:-} > "$folder/$name.log" 2>&1

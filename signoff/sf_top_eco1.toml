@@ -3,15 +3,16 @@
 # (flow/top/pdn.tcl), which checks them against this copy.
 # The frozen table names gates of the 1.0 start, whose repair buffers are
 # named differently on each signed-off start (eco/starts.txt); make passes
-# the start that its start check found.
-include = ["signoff/sf_top_eco1.limits.toml", "signoff/sf_top.bumps.toml",
-           "signoff/sf_top_eco1.frozen_$start.toml"]
+# the table of the start that its start check found: the committed one of
+# a recorded start, or the one that the insertion wrote for a start that
+# the same build signed off (build/sf_top_eco1/frozen_start.toml).
+include = ["signoff/sf_top_eco1.limits.toml", "signoff/sf_top.bumps.toml", "$frozen"]
 
 # The patched copy of the sources (eco/function.mk)
 design  = "build/sf_top_eco1/design.json"
 
 [vars]
-start = "r19"
+frozen = "signoff/sf_top_eco1.frozen_r21.toml"
 
 [files]
 synth = "build/sf_top_eco1/1_synth.v"
