@@ -354,7 +354,11 @@ ECO itself is described in the release 1.1 ECO document.
      - medium
      - ``eco/starts.txt`` records the SHA-256 of the final DEF of both
        levels for each start that a release run signed off, and the ECO's
-       start check stops the chain on any other pair. The difference was
+       start check stops the chain on any other pair unless the same
+       build folder's sign-off runs of both levels passed that pair's
+       databases under the release bars; ``make signoff`` runs the check
+       after the top's run, so one invocation can reach 1.1 on a new
+       start (``doc/eco.rst``, section 2). The difference was
        traced to the top's clock-tree stage, which did not repeat itself
        on one machine (three different databases from the same inputs in
        five runs, r19; six in nine runs with r21's, alike in cells and
@@ -362,9 +366,11 @@ ECO itself is described in the release 1.1 ECO document.
        up to two cells, and not tied to address-space randomization); it
        is not removed, because that would change the 1.0 scripts and
        their signed-off layout.
-     - ``tests/eco_start_fault.sh`` (``make own_faults``); r19 and r21,
-       where the check stopped the chain on the rebuilt start before it
-       was signed off and recorded
+     - ``tests/eco_start_fault.sh`` (``make own_faults``);
+       ``tests/eco_start_report_fault.sh`` (CI, 13 cases: faulty,
+       partial, non-release, missing and unread reports refused); r19 and
+       r21, where the check, then without the same-build path, stopped the
+       chain on the rebuilt start before it was signed off and recorded
    * - E5
      - Eight new flops and about 25 um of branch on one 10-sink leaf add
        about 8 fF, and the smallest tree buffer then arrives about 11 ps

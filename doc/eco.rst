@@ -54,13 +54,36 @@ not among them.
 
 The top's clock-tree stage does not repeat itself from run to run (six
 databases in nine runs on one machine, ``runs/r21_release.rst``), so a
-build from an empty folder most often stops here. Such a start is signed
-off first: ``make signoff_sf_top signoff_checks`` under the release bars
-in the same build folder. Once both pass, its pair goes into
-``eco/starts.txt`` under the run's name, with its frozen table
-``signoff/sf_top_eco1.frozen_RUN.toml`` as ``eco/frozen_table.py`` writes
-it from the insertion's lists (the insertion stage compares the two), and
-``make signoff`` runs again in the same folder. Release run r21 went so.
+build from an empty folder most often finds a start that
+``eco/starts.txt`` does not hold. The start check then takes the start
+only if this build folder's sign-off runs passed it: the reports of
+``sf_slice`` and ``sf_top`` (``build/signoff/LEVEL/report.json``) must
+give the verdict PASS under the release bars with no check left out, and
+name as judged the final databases that lie beside the two DEFs, byte for
+byte. Anything else, a missing or unread report among it, stops the
+chain. Under ``make signoff`` the check waits for the top's sign-off run
+(which waits for the slice's), so one invocation builds 1.0, signs it
+off and goes on to 1.1 on the start that the rebuild found; outside
+``make signoff`` it reads whatever runs the folder holds. The insertion
+writes the start's frozen table (``build/sf_top_eco1/frozen_start.toml``,
+by ``eco/frozen_table.py``); on a recorded start it must equal the
+committed ``signoff/sf_top_eco1.frozen_RUN.toml``, and on a new start the
+ECO's sign-off run reads it from the build. The check leaves the new
+start's line in ``build/sf_top_eco1/start_entry.txt``; the release record
+then commits it to ``eco/starts.txt`` under the run's name, with the
+frozen table written again for that name, so that a later build on the
+same start is compared with it.
+
+What this keeps of the guard: the ECO never starts from a layout that no
+release-type sign-off run passed, but a start that only the same build
+passed is taken as well, so the guard no longer stops a release run whose
+1.0 top came out another way. ``tests/eco_start_fault.sh`` shows the
+check refuse a changed start with no sign-off run behind it, and
+``tests/eco_start_report_fault.sh`` (in CI) shows it refuse a failed, open,
+non-release or partial report, a report of another database, and a
+missing or unread report or database. Before this, release run r21
+needed three invocations (the start check stopped the chain after 1.0
+was built; the start was signed off and recorded at 5a954fe).
 
 3 Changed cones
 ===============

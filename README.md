@@ -48,12 +48,16 @@ lies in the 1.0 scripts and is not removed, since that would change the
 signed-off layout; instead `eco/starts.txt` records the final DEF
 checksums of each start that a release run signed off (r17, r19 and r21; the
 other machine's build is not recorded, since its DEFs are not at hand),
-and the ECO stops on any other start (`tests/eco_start_fault.sh`); it
-stopped so on r19's and on r21's start before each was recorded. A build
-from an empty folder therefore most often stops there: the rebuilt top is
-signed off with `make signoff_sf_top signoff_checks`, its start recorded
-with its frozen table, and `make signoff` run again (`doc/eco.rst`,
-section 2). Release 1.1 was built and signed off so on r21's start.
+and the ECO stops on any other start (`tests/eco_start_fault.sh`) unless
+the same build folder's sign-off runs of `sf_slice` and `sf_top` passed
+its databases under the release bars (`tests/eco_start_report_fault.sh`).
+`make signoff` runs the start check after the top's run, so one
+invocation from an empty folder builds 1.0, signs it off and goes on to
+1.1 on whichever start the rebuild found; the release record then commits
+a new start to `eco/starts.txt` with its frozen table (`doc/eco.rst`,
+section 2). Before that path existed, the check stopped r19's and r21's
+release runs on their new starts, and 1.1 was signed off on r21's start
+in a third invocation.
 
 ## Targets and results
 
