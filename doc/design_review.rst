@@ -370,7 +370,11 @@ ECO itself is described in the release 1.1 ECO document.
        ``tests/eco_start_report_fault.sh`` (CI, 13 cases: faulty,
        partial, non-release, missing and unread reports refused); r19 and
        r21, where the check, then without the same-build path, stopped the
-       chain on the rebuilt start before it was signed off and recorded
+       chain on the rebuilt start before it was signed off and recorded;
+       r22, one ``make signoff`` from empty, in which the check ran after
+       the top's run and found r19's recorded start; a scratch trial of
+       the same-build path on r21's start with its line left out
+       (``runs/r22_release.rst``)
    * - E5
      - Eight new flops and about 25 um of branch on one 10-sink leaf add
        about 8 fF, and the smallest tree buffer then arrives about 11 ps
@@ -386,5 +390,6 @@ ECO itself is described in the release 1.1 ECO document.
        452.8 ps, the 8 new flops included; r19: 94.3 ps, insertion
        453.0 ps at 37,853 flops, 8 more than 1.0, margin 5.7 ps, the same
        latest sink as 1.0; r21: 93.1 ps, insertion 447.3 ps, margin
-       6.9 ps); ``scan_shift_top_eco1`` (r19 and r21: 17 of 17 chains,
+       6.9 ps; r22, on r19's start: 94.3 ps, 453.0 ps, margin 5.7 ps);
+       ``scan_shift_top_eco1`` (r19, r21 and r22: 17 of 17 chains,
        chain 1 2,373 long with the 8 new flops)

@@ -55,9 +55,11 @@ measure again keep the run that measured them.
 ------------------------
 
 Release 1.1 adds the slice fence as an ECO on the routed 1.0 top. It was
-signed off in release run r21, whose ``make handoff`` then wrote its
-views at commit 5a954fe and passed its check (46 items); an earlier
-release run, r19, did so at 9622456 on another 1.0 start. The ECO'd
+signed off in release run r22, in one ``make signoff`` from an empty
+build folder, whose ``make handoff`` then wrote its views at commit
+ebc9dec and passed its check (46 items); the earlier release runs r19
+(at 9622456) and r21 (at 5a954fe, on another 1.0 start) did so in more
+than one invocation. The ECO'd
 top's layout follows the 1.0 start that the build found
 (``doc/eco.rst``, section 2), so its GDS and DEF checksums are those of
 the release record. The slice is unchanged, so its

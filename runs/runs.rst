@@ -44,4 +44,7 @@ r20    sf_top_eco1  routing       --        --       --      --        0      --
 r21    sf_slice     sign-off      +30.7     0        +11.4   0         0      11,899        ``r21_release.rst``
 r21    sf_top       sign-off      +77.2     0        +12.1   0         0      136,794       ``r21_release.rst``
 r21    sf_top_eco1  sign-off      +75.7     0        +11.9   0         0      136,794       ``r21_release.rst``
+r22    sf_slice     sign-off      +30.7     0        +11.4   0         0      11,899        ``r22_release.rst``
+r22    sf_top       sign-off      +71.2     0        +12.6   0         0      136,794       ``r22_release.rst``
+r22    sf_top_eco1  sign-off      +69.8     0        +12.1   0         0      136,794       ``r22_release.rst``
 =====  ===========  ============  ========  =======  ======  ========  =====  ============  ============================

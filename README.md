@@ -14,13 +14,12 @@ Release 1.1 adds a per-slice fence: the register `FENCE` at ring register
 filtering. It is made as an ECO on the signed-off top of release 1.0,
 whose RTL, scripts and databases stay as they were and still rebuild
 (`doc/eco.rst`). Release 1.1 is signed off and handed off at commit
-5a954fe (release run r21: one clone and one build folder from empty, in
-three invocations, since the rebuilt 1.0 top was a start not yet
-recorded; see Releases).
+ebc9dec (release run r22: one clone, one build folder from empty and one
+invocation of `make signoff`; see Releases).
 
 ![Routed block of release 1.0: eight slices about the spine, r16 and r17 (the same layout)](runs/sf_top_routed.png)
 
-![Routed ECO'd top of release 1.1 over the routed slices, r21; at this scale it looks as 1.0 does](runs/sf_top_eco1_routed.png)
+![Routed ECO'd top of release 1.1 over the routed slices, r22; at this scale it looks as 1.0 does](runs/sf_top_eco1_routed.png)
 
 ## Releases
 
@@ -32,7 +31,7 @@ an empty build folder, `SIGNOFF_FLAGS=--release make -j3 signoff` and
 | Release | Commit | Content | Release run | Result |
 | --- | --- | --- | --- | --- |
 | 1.0 | 93b4de9 | both levels from the RTL to GDS | r17 | SIGNOFF PASS at `sf_slice` (28 passed) and `sf_top` (29 passed), own checks 11 of 11, hand-off check 38 items |
-| 1.1 | 5a954fe | 1.0 with the slice fence, an ECO on the routed 1.0 top (`sf_top_eco1`) | r21 (one clone, build folder from empty; 1.0 built and signed off at c48051e, its new start then recorded, and the whole `make signoff` run again at 5a954fe) | SIGNOFF PASS at `sf_slice` (28 passed), `sf_top` (29 passed) and `sf_top_eco1` (30 passed) in one `make signoff` at 5a954fe; own checks 11 of 11 on 1.0 and 8 of 8 on 1.1; hand-off check 46 items. An earlier release run, r19, signed off 1.1 on r19's start at 9622456 |
+| 1.1 | ebc9dec | 1.0 with the slice fence, an ECO on the routed 1.0 top (`sf_top_eco1`) | r22 (one clone, build folder from empty, one invocation; the rebuilt 1.0 top was r19's recorded start) | SIGNOFF PASS at `sf_slice` (28 passed), `sf_top` (29 passed) and `sf_top_eco1` (30 passed) in one `make signoff` of 2 h 58 min; own checks 11 of 11 on 1.0 and 8 of 8 on 1.1; hand-off check 46 items, hand-off faults 8 of 8. Earlier release runs signed off 1.1 in more than one invocation: r19 on r19's start at 9622456, r21 on r21's start at 5a954fe |
 
 The 1.0 top does not come out the same in every build. Its clock-tree
 stage gave six different databases from the same inputs in nine runs on
@@ -57,15 +56,23 @@ invocation from an empty folder builds 1.0, signs it off and goes on to
 a new start to `eco/starts.txt` with its frozen table (`doc/eco.rst`,
 section 2). Before that path existed, the check stopped r19's and r21's
 release runs on their new starts, and 1.1 was signed off on r21's start
-in a third invocation.
+in a third invocation. Release run r22's rebuild landed on r19's recorded
+start, so its single invocation took the recorded path; the same-build
+path ran only in a scratch trial (`runs/r22_release.rst`). Three runs of
+the top's clock-tree stage at one thread wrote one database, where three
+at 8 threads wrote three (r22): the variation comes with the stage's
+threads, but a one-thread stage is in the key of every 1.0 top stage and
+gives a top that no release run has signed off, so it is left to a
+release that rebuilds the top.
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`). The table
 gives release 1.0 as its release run r17 measured it, with the 1.0 part
 of r19 where it measured a top that came out differently; the rows marked
-1.1 come from release run r21 on its own start, with r19 and the trials
-on r17's start (r18) where r21 did not measure a figure. Sign-off figures are the sign-off command's own, at SS with
+1.1 come from release run r22 on r19's start, whose 1.1 figures are r19's,
+with r21 (on its own start) and the trials on r17's start (r18) where
+r22 did not measure a figure. Sign-off figures are the sign-off command's own, at SS with
 5% OCV for setup and at FF for hold.
 
 | Target | Limit | Measured | Run |
@@ -101,12 +108,12 @@ on r17's start (r18) where r21 did not measure a figure. Sign-off figures are th
 | Insertion delay, skew, flat | 590 ps, 100 ps | 452.7 ps, 94.2 ps (r14: 475.2 ps, 134.1 ps; r15: 447.4 ps, 93.0 ps) | r16, r17 |
 | Flat timing, both levels | 0 ps | func setup +64.9 ps (SS), hold +28.8 ps (SS), +11.2 ps (FF); shift setup +815.3 ps, hold +37.3 ps (SS), +13.5 ps (FF) | r17 |
 | Sign-off, 1.0 | SIGNOFF PASS | from a clean checkout under the release bars: slice PASS, 28 passed; top PASS, 29 passed (the lock check is not applicable in the clone; in the working checkout `signoff lock` gives LOCK PASS); own checks 11 of 11 | r17, r19 |
-| 1.1: cone and cells | bounded from the cone | 32 changed endpoints; 138 gates, 8 registers and 8 repeaters added (sign-off: 154 cells added, bound 170), 58 start gates removed (bound 58), no start cell moved (bound 0) | r18, r19, r21 |
-| 1.1: nets routed again | bound 371 | the routing stage routed 256 nets (the listed nets, in one round); the sign-off command counts 314 rerouted: the routed nets and the 58 nets of 1.0 that the ECO removed. Net by net on r19's DEFs (315 = 257 + 58): 154 new, 103 with new wiring, and 58 gone, 46 between removed gates and 12 from a removed gate to a kept register, whose input now has a new net | r21, r19 |
-| 1.1: router and rule markers | 0 | 0 after round 1: 43 corner markers patched on 30 nets, none left (the routing stage's rule check); sign-off routing check 0 violations, 0 opens, 0 shorts; DRC deck 0 on 281 windows (r19 on its start: 56 after round 1, 47 patched, 0 after round 2) | r21, r19, r20 |
-| 1.1: top timing, final stage | 0 ps | func setup +75.7 ps (SS), hold +29.8 ps (SS), +11.9 ps (FF); shift hold +13.0 ps (FF) | r21 |
-| 1.1: flat clock | 590 ps, 100 ps | insertion 447.3 ps, skew 93.1 ps (margin 6.9 ps) at 37,853 flops, the 8 new flops included, and 40 SRAM clock pins | r21 |
-| 1.1: sign-off and own checks | SIGNOFF PASS, every own check | `sf_top_eco1`: SIGNOFF PASS, 30 passed, at 5a954fe; frozen 7 of 7, no start cell moved; equivalence 6 of 6; setup +75.7 ps (SS), hold +11.9 ps (FF); own checks of 1.1 8 of 8 (scan shift 17 of 17 chains, chain 1 2,373 long; reset; SLVT 10.10%; flat clock; flat timing func setup +64.9 ps, hold +25.4 ps (SS), +11.9 ps (FF), shift hold +13.5 ps (FF)) | r21 |
+| 1.1: cone and cells | bounded from the cone | 32 changed endpoints; 138 gates, 8 registers and 8 repeaters added (sign-off: 154 cells added, bound 170), 58 start gates removed (bound 58), no start cell moved (bound 0) | r18, r19, r21, r22 |
+| 1.1: nets routed again | bound 371 | the routing stage routed 257 nets (the 256 listed nets, and 1 held net beside new wires in round 2); the sign-off command counts 315 rerouted: the routed nets and the 58 nets of 1.0 that the ECO removed. Net by net on r19's DEFs (the same start): 154 new, 103 with new wiring, and 58 gone, 46 between removed gates and 12 from a removed gate to a kept register, whose input now has a new net (r21 on its start: 256 routed, 314 counted) | r22, r19, r21 |
+| 1.1: router and rule markers | 0 | 56 after round 1, 47 corner patches on 33 nets, 9 left; round 2 on 3 nets, 2 markers, 2 patches, 0 left (the routing stage's rule check); sign-off routing check passed, router and DRC violations 0 (deck on 281 of 1,404 windows) (r21 on its start: 43 patched in round 1, 0 left) | r22, r21, r20 |
+| 1.1: top timing, final stage | 0 ps | func setup +69.8 ps (SS), hold +30.5 ps (SS), +12.1 ps (FF); shift hold +13.6 ps (FF) | r22 |
+| 1.1: flat clock | 590 ps, 100 ps | insertion 453.0 ps, skew 94.3 ps (margin 5.7 ps) at 37,853 flops, the 8 new flops included, and 40 SRAM clock pins (r21 on its start: 447.3 ps, 93.1 ps) | r22, r21 |
+| 1.1: sign-off and own checks | SIGNOFF PASS, every own check | `sf_top_eco1`: SIGNOFF PASS, 30 passed, at ebc9dec in one invocation from empty; frozen 7 of 7, no start cell moved; equivalence 6 of 6; setup +69.8 ps (SS), hold +12.1 ps (FF); own checks of 1.1 8 of 8 (scan shift 17 of 17 chains; reset; SLVT 10.10%; flat clock; flat timing func setup +64.9 ps, hold +30.2 ps (SS), +11.1 ps (FF), shift hold +13.5 ps (FF)) | r22 |
 
 The block is smaller than the planned 179,000 cells: even at the largest
 accepted tracker depth of 48 the slice synthesizes to 14,837 cells. No
@@ -144,18 +151,17 @@ logic was added to reach a size.
   nets kept as regular nets beside the new wires were tried instead and
   made the router move 39 to 460 held nets (r20). A clock net with a
   non-default rule among the routed nets was not tried with real wires.
-- Release 1.1's release run r21 ran from one clone and one empty build
-  folder but not as one invocation: the rebuilt 1.0 top was a start that
-  `eco/starts.txt` did not hold, so the ECO's start check stopped the
-  chain after 1.0 was built; the top was signed off, the start recorded
-  (5a954fe), and the whole `make signoff` then passed at 5a954fe in the
-  same folder. The single invocation from empty can pass only when the
-  rebuild lands on a recorded start, which six different databases in
-  nine runs of the top's clock-tree stage make unlikely. A chain that
-  signs off the rebuilt top first and then starts the ECO from it, with
-  its frozen table written rather than compared, is not built.
+- The ECO's start check takes a start that the same build's sign-off
+  runs passed (since ebc9dec), which loosens review row E4's guard: a
+  1.1 build no longer needs a start that an earlier release run signed
+  off, only one that its own release-bar runs passed. That path has not
+  met a new start in a release run (r22 landed on r19's recorded start);
+  it ran in a scratch trial up to the insertion and the frozen and
+  equivalence checks, not through routing and a whole sign-off run
+  (`runs/r22_release.rst`). `make signoff` now waits for the top's
+  sign-off run before the ECO, about 30 minutes longer than before.
 - The 1.1 ECO repairs no timing after routing: the final stage's timing
-  and the sign-off run are read, and in r18, r19 and r21 nothing was short. A
+  and the sign-off run are read, and in r18, r19, r21 and r22 nothing was short. A
   change with a short path would need a repair step that is not built.
 - 1,350 hold buffers remain at the top (r14, r16, r17), 709 of them on scan hops.
   After the chains were ordered by clock leaf, 757 hops still cross
@@ -178,10 +184,13 @@ logic was added to reach a size.
   nine runs on one machine (r19, r21). They hold the same cells at the
   same places and differ in which hold buffer carries which of up to 23
   names and in the orientation of up to two cells; three runs with
-  address-space randomization off gave three different ones (r21). The order in
-  which the hold repair creates its buffers was not traced into OpenROAD.
-  The 1.0 top is therefore one of several signed-off layouts, and a build
-  of 1.1 needs a recorded start.
+  address-space randomization off gave three different ones (r21), and
+  three at one thread gave one (r22). Which threaded step orders the hold
+  repair's buffers was not traced into OpenROAD. Different stage
+  databases can still route to the same top: r22's stage database was
+  the third of r19's scratch runs, and its final DEF is r19's. The 1.0
+  top is therefore one of several signed-off layouts, and a build of 1.1
+  needs a recorded start or one that its own sign-off runs pass.
 - The levels' floorplan, placement and clock tree scripts still repeat
   each other in parts (the scan swap, timing repair and reports), as do
   the two scan stitchers' checks, and the clock-balance stage's arrival
@@ -226,14 +235,16 @@ The test command, which CI runs on every landing, is
 
 It runs the sign-off tool's lock, design, bench, coverage and mutant checks
 at both levels, applies the fence patches to a copy (`make eco_source`)
-and runs the lock, design and bench checks of `sf_top_eco1` on it, then
+and runs the lock, design and bench checks of `sf_top_eco1` on it and the
+start check's fault cases (`tests/eco_start_report_fault.sh`), then
 the slice flow through placement, the floorplan and scan target check
 with its planted fault, and the early constraint checks of both levels. `make`
 rebuilds every result from committed files; stages are keyed on the content
 of their inputs, so an unchanged stage is not run again. `make bench` runs
 the twelve bench runs alone, and `make model` runs the protocol models.
 `make signoff` builds both levels to GDS and then the ECO of release 1.1
-(`make eco`: resynthesis of the patched top, start check, insertion,
+(`make eco`: resynthesis of the patched top, start check after the top's
+sign-off run, insertion,
 routing of the changed nets, final, GDS), runs the full sign-off of the
 slice as soon as the slice is built, then of the top and of
 `sf_top_eco1`, each in both modes, and the project's own checks on 1.0
