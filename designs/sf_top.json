@@ -72,14 +72,14 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=latency",
+      "+test=latency +then=fence",
       "+test=workload",
       "+test=same_slice",
       "+test=races",
       "+test=grant_order",
       "+test=exhaust",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset +then=fence_reset",
       "+test=ring",
       "+test=errors",
       "+test=lru",

@@ -5,7 +5,7 @@
 set -euo pipefail
 
 out=${1:-build/bench_rtl}
-runs=(latency workload same_slice races grant_order exhaust core_reset ring_reset ring errors lru stress)
+runs=(latency workload same_slice races grant_order exhaust core_reset ring_reset ring errors lru stress fence fence_reset)
 
 # Build
 rtl=$(python3 -c 'import json; d=json.load(open("designs/sf_top.json")); print(" ".join(d["files"]))')

@@ -28,6 +28,15 @@ package sf_ref_model;
   longint     control_event  = NEVER;
 
   // ---------------------------------------------------------------------------
+  // Fence register
+  // ---------------------------------------------------------------------------
+  // A slice's fence event is the cycle at which the write that last changed
+  // its bit was answered, and lies far ahead while that write is in flight.
+  logic [7:0] fence          = '0;
+  logic [7:0] fence_changing = '0;
+  longint     fence_event [NUM_SLICES];
+
+  // ---------------------------------------------------------------------------
   // Counters
   // ---------------------------------------------------------------------------
   int unsigned count_bypass      = 0;
@@ -255,6 +264,10 @@ package sf_ref_model;
     control           = 2'b11;
     control_before    = 2'b11;
     control_event     = NEVER;
+    fence             = '0;
+    fence_changing    = '0;
+    for (int s = 0; s < NUM_SLICES; s++)
+      fence_event[s] = NEVER;
     count_bypass      = 0;
     count_snoop       = 0;
     count_probe       = 0;
@@ -268,6 +281,14 @@ package sf_ref_model;
   // ===========================================================================
   // Queries
   // ===========================================================================
+  function automatic bit filter_on(int slice);
+    return control[0] && !fence[slice];
+  endfunction
+
+  function automatic bit install_on(int slice);
+    return control[1] && !fence[slice];
+  endfunction
+
   function automatic bit possibly_recorded(region_t region, longint from);
     touch(region);
     if (regions[region].recorded || regions[region].install_pending > 0)
@@ -395,7 +416,7 @@ package sf_ref_model;
                      tag, slice, region[2:0]));
 
     // Expected verdict where the model is certain
-    steady = settled(region, from);
+    steady = settled(region, from) && fence_event[slice] < arrived;
     hit    = regions[region].recorded && !lookup_fault[index];
     busy_before = 0;
     recent_free = 0;
@@ -410,7 +431,7 @@ package sf_ref_model;
       expect_verdict = 0;
     else if (steady) begin
       if (!hit || regions[region].recall_open > 0 || regions[region].probe_open > 0 ||
-          !control[0] || busy_before >= TRACKER_DEPTH)
+          !filter_on(slice) || busy_before >= TRACKER_DEPTH)
         expect_verdict = 0;
       else if (trk_count[slice] + recent_free + slice_pending[slice] - 1 < TRACKER_DEPTH)
         expect_verdict = 1;
@@ -431,6 +452,8 @@ package sf_ref_model;
         fail($sformatf("BYPASS for tag %0d to region %h, which is not recorded", tag, region));
       if (!control[0] && control_event + settle < arrived)
         fail($sformatf("BYPASS for tag %0d with the filter disabled", tag));
+      if (fence[slice] && fence_event[slice] < arrived)
+        fail($sformatf("BYPASS for tag %0d from fenced slice %0d", tag, slice));
       if (regions[region].granted_open > 0)
         fail($sformatf("BYPASS for tag %0d to region %h while a grant for it is not freed",
                        tag, region));
@@ -467,7 +490,8 @@ package sf_ref_model;
     if (verdict || !is_read)
       probe_kind = PROBE_NEVER;
     else if (steady) begin
-      if (hit || regions[region].recall_open > 0 || regions[region].probe_open > 0 || !control[1])
+      if (hit || regions[region].recall_open > 0 || regions[region].probe_open > 0 ||
+          !install_on(slice))
         probe_kind = PROBE_NEVER;
       else if (probe_exact && no_snoop_stall && entries_free)
         probe_kind = PROBE_MUST;
@@ -723,6 +747,8 @@ package sf_ref_model;
       reads[chosen].used = 1'b1;
     if (!control[1] && control_event + settle < arrived_min)
       fail($sformatf("region probe for region %h with installs disabled", region));
+    if (fence[slice] && fence_event[slice] < arrived_min)
+      fail($sformatf("region probe for region %h from fenced slice %0d", region, slice));
 
     // Remote requests that the probe may have met
     tangled = -1;
@@ -764,6 +790,7 @@ package sf_ref_model;
     int       entry;
     region_t  region;
     install_t pending;
+    bit       fence_moved;
     slice = int'(data[2:0]);
     entry = int'(data[5:3]);
     if (!prb_open[slice][entry]) begin
@@ -782,10 +809,15 @@ package sf_ref_model;
     // Installs disabled when the answer arrives: nothing is recorded
     if (!control[1])
       return;
+    // Likewise in a fenced slice. An answer that arrives while a write to
+    // its slice's bit is in flight may be taken on either side of it.
+    fence_moved = fence_event[slice] >= now;
+    if (fence[slice] && !fence_moved)
+      return;
     pending.region  = region;
     pending.set     = set_index(region);
     pending.arrived = now;
-    pending.cancel  = prb_cancel[slice][entry];
+    pending.cancel  = fence_moved ? CANCEL_UNKNOWN : prb_cancel[slice][entry];
     pending.remote  = prb_remote[slice][entry];
     installs.push_back(pending);
     regions[region].install_pending++;
@@ -802,8 +834,13 @@ package sf_ref_model;
     int      free_ways;
     region_t victim;
     touch(region);
-    if (regions[region].recorded)
+    // In a fuzzy set the slice may have evicted the region already and now
+    // records it again
+    if (regions[region].recorded) begin
+      if (fuzzy[index])
+        count_install_max++;
       return;
+    end
     for (int w = 0; w < WAYS; w++)
       if (way_state[index][w] == WAY_RECALLING && way_region[index][w] == region)
         fuzzy[index] = 1'b1;
@@ -969,6 +1006,29 @@ package sf_ref_model;
   endfunction
 
   // ===========================================================================
+  // Fence register writes
+  // ===========================================================================
+  // Answers still waiting in a slice whose bit changes may be taken on
+  // either side of the change.
+  function automatic void fence_start(logic [7:0] value, longint now);
+    fence_changing = fence ^ value;
+    fence          = value;
+    for (int s = 0; s < NUM_SLICES; s++)
+      if (fence_changing[s])
+        fence_event[s] = 64'sd1 << 60;
+    foreach (installs[i])
+      if (fence_changing[installs[i].region[2:0]] && installs[i].cancel != CANCEL_CERTAIN)
+        installs[i].cancel = CANCEL_UNKNOWN;
+  endfunction
+
+  function automatic void fence_done(longint now);
+    for (int s = 0; s < NUM_SLICES; s++)
+      if (fence_changing[s])
+        fence_event[s] = now;
+    fence_changing = '0;
+  endfunction
+
+  // ===========================================================================
   // Counters
   // ===========================================================================
   function automatic void counter_range(logic [7:0] number, output longint low, output longint high);
@@ -976,6 +1036,7 @@ package sf_ref_model;
     high = 0;
     case (number)
       REG_CONTROL:        begin low = control;           high = control;           end
+      REG_FENCE:          begin low = fence;             high = fence;             end
       REG_BYPASS_COUNT:   begin low = count_bypass;      high = count_bypass;      end
       REG_SNOOP_COUNT:    begin low = count_snoop;       high = count_snoop;       end
       REG_PROBE_COUNT:    begin low = count_probe;       high = count_probe;       end

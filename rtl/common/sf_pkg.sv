@@ -88,6 +88,7 @@ package sf_pkg;
   localparam logic [1:0] RING_RESP_BUSY = 2'b11;
 
   localparam logic [7:0] REG_CONTROL        = 8'h00;
+  localparam logic [7:0] REG_FENCE          = 8'h01;
   localparam logic [7:0] REG_BYPASS_COUNT   = 8'h02;
   localparam logic [7:0] REG_SNOOP_COUNT    = 8'h03;
   localparam logic [7:0] REG_PROBE_COUNT    = 8'h04;

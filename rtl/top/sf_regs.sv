@@ -24,12 +24,13 @@ module sf_regs
   // Control
   output logic                  cfg_filter_enable,
   output logic                  cfg_install_enable,
+  output logic [NUM_SLICES-1:0] cfg_slice_fence,
 
   // Ring crossing, ring side held
   input  logic                  request_toggle,
   input  logic                  request_write,
   input  logic [7:0]            request_register,
-  input  logic [1:0]            request_control,
+  input  logic [7:0]            request_control,
   input  logic                  ring_ready,
 
   // Ring crossing, core side held
@@ -48,6 +49,7 @@ module sf_regs
   localparam logic [HOLD_BITS-1:0] HOLD_CYCLES = '1;
 
   logic [1:0]            control;
+  logic [7:0]            fence;
   logic                  dec_sent_q;
   logic                  dec_bypass_q;
   logic                  snp_sent_q;
@@ -78,6 +80,7 @@ module sf_regs
   logic                  ready_now;
   logic                  transfer;
   logic                  control_write;
+  logic                  fence_write;
   logic [31:0]           access_value;
   logic                  response_clk;
 
@@ -239,19 +242,29 @@ module sf_regs
   // Register access
   // ---------------------------------------------------------------------------
   assign control_write = transfer && request_write && (request_register == REG_CONTROL);
+  assign fence_write   = transfer && request_write && (request_register == REG_FENCE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       control <= 2'b11;
     end else if (control_write) begin
-      control <= request_control;
+      control <= request_control[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fence <= '0;
+    end else if (fence_write) begin
+      fence <= request_control;
     end
   end
 
   // Value after the access
   always_comb begin
     case (request_register)
-      REG_CONTROL:        access_value = {30'b0, (request_write ? request_control : control)};
+      REG_CONTROL:        access_value = {30'b0, (request_write ? request_control[1:0] : control)};
+      REG_FENCE:          access_value = {24'b0, (request_write ? request_control : fence)};
       REG_BYPASS_COUNT:   access_value = bypass_count;
       REG_SNOOP_COUNT:    access_value = snoop_count;
       REG_PROBE_COUNT:    access_value = probe_count;
@@ -276,5 +289,6 @@ module sf_regs
 
   assign cfg_filter_enable  = control[0];
   assign cfg_install_enable = control[1];
+  assign cfg_slice_fence    = fence;
 
 endmodule

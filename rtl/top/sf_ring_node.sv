@@ -21,7 +21,7 @@ module sf_ring_node
   output logic                 request_toggle,
   output logic                 request_write,
   output logic [7:0]           request_register,
-  output logic [1:0]           request_control,
+  output logic [7:0]           request_control,
   output logic                 ring_ready,
 
   // Ring crossing, core side held
@@ -313,7 +313,7 @@ module sf_ring_node
     request_data_high <= acknowledge_event ? response_data[31:16] : head_flit;
   end
 
-  assign request_control = request_data_low[1:0];
+  assign request_control = request_data_low[7:0];
 
   // ---------------------------------------------------------------------------
   // Output

@@ -64,6 +64,7 @@ module sf_top
   logic [NUM_SLICES-1:0]                  slice_rst_n;
   logic [NUM_SLICES-1:0]                  slice_filter_enable;
   logic [NUM_SLICES-1:0]                  slice_install_enable;
+  logic [NUM_SLICES-1:0]                  slice_fence;
   logic [WAIT_BITS-1:0]                   wait_count;
   logic                                   wait_done;
   logic                                   merge_credit_start;
@@ -147,7 +148,7 @@ module sf_top
   logic                                   request_toggle;
   logic                                   request_write;
   logic [7:0]                             request_register;
-  logic [1:0]                             request_control;
+  logic [7:0]                             request_control;
   logic                                   ring_ready;
   logic                                   acknowledge_toggle;
   logic [31:0]                            response_data;
@@ -336,8 +337,8 @@ module sf_top
     (* keep *)
     always_ff @(posedge clk) begin
       reset_q          <= core_rst_n;
-      filter_enable_q  <= cfg_filter_enable;
-      install_enable_q <= cfg_install_enable;
+      filter_enable_q  <= cfg_filter_enable && !slice_fence[i];
+      install_enable_q <= cfg_install_enable && !slice_fence[i];
     end
 
     assign slice_rst_n[i]          = reset_q;
@@ -466,6 +467,7 @@ module sf_top
     .stat_parity_error   (stat_parity_error),
     .cfg_filter_enable   (cfg_filter_enable),
     .cfg_install_enable  (cfg_install_enable),
+    .cfg_slice_fence     (slice_fence),
     .request_toggle      (request_toggle),
     .request_write       (request_write),
     .request_register    (request_register),
