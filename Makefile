@@ -94,7 +94,7 @@ SLICE_FINAL_KEY     := $(call key,$(SLICE_ROUTED_KEY) $(SLICE_ROUTED), \
                          flow/slice/final.tcl flow/common/net_names.tcl flow/slice/report.tcl flow/common/summary.tcl $(TIMING_TCL) \
                          $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SIGNOFF_SDC) $(PLATFORM_DIR)/rcx_patterns.rules)
 SLICE_GDS_KEY       := $(call key,$(SLICE_FINAL_KEY), \
-                         $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py \
+                         flow/common/stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt \
                          $(FLOW_HOME)/util/generate_klayout_tech.py $(CELL_GDS))
 SLICE_ROUTED_PICTURE_KEY := $(call key,$(SLICE_FINAL_KEY), \
                          flow/common/picture.tcl)
@@ -163,11 +163,11 @@ $(SLICE)/gds.$(SLICE_GDS_KEY).done: $(SLICE)/final.$(SLICE_FINAL_KEY).done
 	  { $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	      --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(SLICE)/klayout.lyt \
 	      --lef-files $(SLICE_LEFS) --reference-dir $(SLICE) && \
-	    GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	    klayout -zz \
 	      -rd design_name=sf_slice -rd in_def=$(SLICE)/6_final.def \
-	      -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= \
+	      -rd in_files="$(CELL_GDS)" -rd allow_empty='fakeram.*' \
 	      -rd tech_file=$(SLICE)/klayout.lyt -rd out_file=$(SLICE)/6_final.gds \
-	      -r $(FLOW_HOME)/util/def2stream.py; })
+	      -r flow/common/stream.py; })
 
 $(SLICE)/routed_picture.$(SLICE_ROUTED_PICTURE_KEY).done: $(SLICE)/final.$(SLICE_FINAL_KEY).done
 	$(call run_stage,sf_slice routed picture,$(SLICE)/logs/6_final_picture.log,$(SLICE)/routed_picture, \
@@ -268,7 +268,7 @@ signoff_sf_top: top_gds top_routed_picture signoff_sf_slice
 	@BUILD=$(BUILD) scripts/signoff_summary.sh level sf_top
 signoff_checks: top_gds top_routed_picture slice
 	@BUILD=$(BUILD) scripts/signoff_summary.sh checks
-signoff: signoff_sf_slice signoff_sf_top signoff_checks signoff_sf_top_eco1 signoff_checks_eco1
+signoff: signoff_sf_slice signoff_sf_top signoff_checks
 	BUILD=$(BUILD) scripts/signoff_summary.sh summary
 
 # -----------------------------------------------------------------------------
@@ -344,8 +344,6 @@ own_faults: slice_final
 	tests/clock_report_fault.sh $(SLICE)/4_cts.odb
 	tests/flat_timing_fault.sh $(TOP_FINAL_V) $(TOP_FINAL_SPEF)
 	tests/sync_chain_fault.sh $(TOP)
-	tests/eco_start_fault.sh $(TOP)/6_final.def $(SLICE)/6_final.def
-	tests/eco_start_report_fault.sh
 
 # -----------------------------------------------------------------------------
 # Everything
@@ -356,7 +354,3 @@ all: slice top
 clean:
 	rm -rf $(SLICE) $(TOP)
 include flow/handoff.mk
-
-# Release 1.1: the slice fence, as an ECO on the routed 1.0 top
-include eco/function.mk
-include eco/layout.mk

@@ -270,7 +270,10 @@ plan's findings.
 The plan for release 1.1 (the slice fence, made as an ECO on the signed-off
 top) was reviewed in the same way before its work began. Each row below
 gives the failing case, the fix and the test or run that covers it. The
-ECO itself is described in the release 1.1 ECO document.
+ECO itself is described in the release 1.1 ECO document. The scripts and
+tests named in rows E1 to E5 are those of commit ebc9dec, from which
+release 1.1 is rebuilt. Release 1.2 carries the fence in its RTL, and the
+held-wire routing of row E1 now serves the main flow's ECO stage (row F2).
 
 .. list-table::
    :header-rows: 1
@@ -393,3 +396,92 @@ ECO itself is described in the release 1.1 ECO document.
        6.9 ps; r22, on r19's start: 94.3 ps, 453.0 ps, margin 5.7 ps);
        ``scan_shift_top_eco1`` (r19, r21 and r22: 17 of 17 chains,
        chain 1 2,373 long with the 8 new flops)
+
+3 Release 1.2 findings
+======================
+
+The plan for release 1.2 (power and area recovery on a rebuild of both
+levels, with the fence in the RTL) was reviewed against the requirements
+and the built project before its work began. The table below gives each
+finding with its cover. A cover marked open has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - The released slice tree spans 33.6 ps with derates off (r11) and
+       about 89.5 ps under 5% OCV (r16). A slice span of 50 ps nominal
+       would then give about 106 ps of flat skew against the limit of
+       100 ps, and smaller tree buffers raise the insertion and the derate
+       spread with it (about 1.4 ps for every 10 ps).
+     - high
+     - A slice's own sinks stay within 30 ps nominal on extraction with
+       derates off, the flat skew may not rise above release 1.1's
+       94.3 ps, and a tree change is accepted only with the flat skew
+       measured on it.
+     - the slice's span on extraction (``make clock_report``) and the flat
+       clock check (``make clock_flat``) before and after each tree
+       change, in the runs' records; base build r23 gives the figures
+       before (open until a tree change is measured)
+   * - F2
+     - Hold left short on the routed top has no repair that the flow can
+       make: with a scan-hop margin of 2.2 ps about 1 hop in 20 comes back
+       up to 20 ps short after extraction (r14: losses up to 22 ps on scan
+       hops and 38 ps into D pins), and the only routed-top repair adds
+       buffers and routes the whole top again (r14: 703 markers). Half of
+       1,350 hold buffers cannot be reached, since 641 of them are not on
+       scan hops.
+     - high
+     - Tree-stage hold margins per path class at the worst measured loss
+       plus the hold floor. The held-wire routing of the 1.1 ECO moves
+       into the main flow's ECO stage, which routes any cell that it adds
+       with every other wire held. The goal for hold buffers and lockup
+       latches comes from a tree-stage trial and is not above 1,350.
+     - the ECO stage's trial on a routed slice with buffers added
+       (``runs/r24_eco_held_routing.rst``); the tree-stage trial's record
+       and the final stage's hold at FF with the count of cells that the
+       ECO stage adds (open)
+   * - F3
+     - Apart from ``BUFx5`` and ``BUFx4f`` every smaller size in the flow's
+       cell set is narrower, so a downsize on the routed top moves pins and
+       calls for routing again, and a swap that keeps the footprint saves
+       no area.
+     - medium
+     - Downsizing and RVT swaps in placement and timing repair, before
+       routing. On the routed database only flavour swaps. Cell area is
+       bounded at release 1.1's, so latches and new clock gates must be
+       paid for by removed buffers and smaller cells.
+     - ``cell_area_um2`` goals of both levels in the sign-off runs, and the
+       record's table of cells by type (open)
+   * - F4
+     - The storage entries are already gated one by one (123 clock gates
+       a slice at tracker depth 48, r01), 5.5 mW of a slice's 20.46 mW is
+       the fixed macro estimate, and the top's own 4.82 mW had 0.42 mW to
+       give, less than the clock power of about 700 lockup latches.
+     - high
+     - The power goals are 10% of the power that is not the fixed macro
+       estimate (slice 19.0 mW, block 156.0 mW). Crossing scan hops are
+       ordered from a later to an earlier leaf, so they need neither
+       buffer nor latch, and a latch is used only where the order cannot
+       turn a hop. Further clock gates go only where the breakdown shows
+       a register group that holds its value while clocked.
+     - the power breakdown of each level before and after
+       (``runs/r23_base_build.rst`` for before) and the ``power_mw`` goals
+       in the sign-off runs (open)
+   * - F5
+     - The flow's stream step writes the GDS with KLayout's default
+       options, which stamp the current time into it, so two builds with
+       equal DEFs give GDS files with different SHA-256.
+     - medium
+     - The project's own stream step (``flow/common/stream.py``) writes
+       the GDS with ``gds2_write_timestamps`` false, and the DEFs and GDS
+       are compared by SHA-256.
+     - the release run's checksums against an earlier build of the same
+       commit (open); two streams of one DEF in r23
+

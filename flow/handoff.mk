@@ -9,23 +9,19 @@
 # then writes every view again from the final databases. With
 # HANDOFF_STAGES empty it takes the databases as they are, so the inputs
 # can also come from another build folder.
-#
-# Release 1.1 takes the top from the ECO'd top and its own sign-off run.
-# The top's slice models stay those of the 1.0 top, which the ECO'd top
-# was signed off with, because the ECO folder has none of its own.
 HANDOFF            ?= $(BUILD)/handoff
-HANDOFF_RELEASE    ?= 1.1
-HANDOFF_STAGES     ?= slice eco
+HANDOFF_RELEASE    ?= 1.2
+HANDOFF_STAGES     ?= slice top
 HANDOFF_SLICE      ?= $(SLICE)
-HANDOFF_TOP        ?= $(ECO)
-HANDOFF_TOP_CONFIG ?= sf_top_eco1
+HANDOFF_TOP        ?= $(TOP)
+HANDOFF_TOP_CONFIG ?= sf_top
 HANDOFF_ABSTRACT   ?= $(TOP)/abstract
 HANDOFF_SIGNOFF    ?= $(BUILD)/signoff
 HANDOFF_FAULT      ?= $(BUILD)/handoff_fault
 HANDOFF_THREADS    ?= 4
 
 HANDOFF_LEVELS  := sf_slice sf_top
-HANDOFF_CONFIGS := sf_slice sf_top sf_top_eco1
+HANDOFF_CONFIGS := sf_slice sf_top
 HANDOFF_CORNERS := SS TT FF
 handoff_input    = $(if $(filter sf_top,$(1)),$(HANDOFF_TOP),$(HANDOFF_SLICE))
 handoff_config   = $(if $(filter sf_top,$(1)),$(HANDOFF_TOP_CONFIG),$(1))

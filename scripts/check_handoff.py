@@ -13,9 +13,9 @@ from pathlib import Path
 LEVELS = ("sf_slice", "sf_top")
 
 # Release, its sign-off runs and the run that judged each level
-RELEASE = "1.1"
-CONFIGURATIONS = ("sf_slice", "sf_top", "sf_top_eco1")
-SOURCES = {"sf_slice": "sf_slice", "sf_top": "sf_top_eco1"}
+RELEASE = "1.2"
+CONFIGURATIONS = ("sf_slice", "sf_top")
+SOURCES = {"sf_slice": "sf_slice", "sf_top": "sf_top"}
 
 
 def sha256(path):
@@ -168,8 +168,7 @@ def main():
     # Each copied report must be the one that the manifest's verdict was
     # read from, and must have judged the database, GDS, constraints and
     # slice models that the views were made from. The judged files are
-    # found by the build folder of the level's database, which for the top
-    # of 1.1 is sf_top_eco1 and not sf_top.
+    # found by the build folder of the level's database.
     folders = {}
     for level in LEVELS:
         try:

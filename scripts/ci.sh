@@ -28,11 +28,6 @@ step() {
 step top_function   signoff run signoff/sf_top.toml   --only lock,design,bench,coverage,mutants --out "$out/sf_top_function"   -j "${THREADS:-8}"
 step slice_function signoff run signoff/sf_slice.toml --only lock,design,bench,coverage,mutants --out "$out/sf_slice_function" -j "${THREADS:-8}"
 
-# Release 1.1: the fence patch applied to a copy, and its sources judged
-step eco_source   make eco_source
-step eco_function signoff run signoff/sf_top_eco1.toml --only lock,design,bench --out "$out/sf_top_eco1_function" -j "${THREADS:-8}"
-step eco_start_fault tests/eco_start_report_fault.sh
-
 # Slice flow through placement, then its floorplan and scan targets
 step slice_place     make slice_place THREADS="${THREADS:-8}"
 step slice_floorplan make check_floorplan

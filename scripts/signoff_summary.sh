@@ -4,16 +4,12 @@
 # =============================================================================
 set -uo pipefail
 
-usage="usage: $0 run | level sf_slice|sf_top|sf_top_eco1 | checks | checks_eco1 | summary | report [FOLDER]"
+usage="usage: $0 run | level sf_slice|sf_top | checks | summary | report [FOLDER]"
 build=${BUILD:-build}
 
-runs=(sf_slice sf_top sf_top_eco1)
+runs=(sf_slice sf_top)
 checks=(check_floorplan check_floorplan_top scan_shift_slice scan_shift_top reset_x slvt_share clock_flat
         flat_timing_func_SS flat_timing_func_FF flat_timing_shift_SS flat_timing_shift_FF)
-
-# Release 1.1: the ECO'd top over the routed slice
-checks_eco1=(scan_shift_top_eco1 reset_x_eco1 slvt_share_eco1 clock_flat_eco1
-             flat_timing_eco1_func_SS flat_timing_eco1_func_FF flat_timing_eco1_shift_SS flat_timing_eco1_shift_FF)
 
 # -----------------------------------------------------------------------------
 # Runs
@@ -31,22 +27,8 @@ run_level() {
   rm -f "$folder/$name.log" "$folder/$name.rc"
   echo "== signoff $name"
   # SIGNOFF_FLAGS adds flags to each level's run: --release for the release run.
-  # The ECO'd top is judged against the 1.0 start that its start check
-  # found, with that start's frozen table; with no start found the table
-  # is empty and the run fails.
-  local vars=()
-  if [ "$name" = sf_top_eco1 ]; then
-    local start_log=$build/sf_top_eco1/logs/0_start.log start_run frozen=
-    start_run=$(sed -n 's/^check_start: PASS, the start of release run //p' "$start_log" 2>/dev/null)
-    if [ -n "$start_run" ]; then
-      frozen=signoff/sf_top_eco1.frozen_$start_run.toml
-    elif grep -q '^check_start: PASS, a start that this build signed off' "$start_log" 2>/dev/null; then
-      frozen=$build/sf_top_eco1/frozen_start.toml
-    fi
-    vars=(-D "frozen=$frozen")
-  fi
   # shellcheck disable=SC2086
-  signoff run "signoff/$name.toml" "${vars[@]}" --out "$folder/$name" -j "${THREADS:-8}" ${SIGNOFF_FLAGS:-} > "$folder/$name.log" 2>&1
+  signoff run "signoff/$name.toml" --out "$folder/$name" -j "${THREADS:-8}" ${SIGNOFF_FLAGS:-} > "$folder/$name.log" 2>&1
   echo $? > "$folder/$name.rc"
   echo "   $(judge_run "$name" "$folder" | tr '\t' ' ')"
 }
@@ -253,13 +235,13 @@ summary() {
     printf '%-22s %-14s %s\n' "signoff $name" "$result" "$figure"
     [ "$result" = "SIGNOFF PASS" ] || failed+=("signoff $name")
   done
-  for name in "${checks[@]}" "${checks_eco1[@]}"; do
+  for name in "${checks[@]}"; do
     IFS=$'\t' read -r result figure < <(judge_check "$name" "$folder/own")
     printf '%-22s %-14s %s\n' "$name" "$result" "$figure"
     [ "$result" = PASS ] || failed+=("$name")
   done
 
-  local total=$((${#runs[@]} + ${#checks[@]} + ${#checks_eco1[@]}))
+  local total=$((${#runs[@]} + ${#checks[@]}))
   if [ ${#failed[@]} -eq 0 ]; then
     echo "verdict: PASS, $total of $total passed"
     return 0
@@ -278,7 +260,7 @@ case ${1:-} in
     for name in "${runs[@]}"; do
       run_level "$build/signoff" "$name"
     done
-    run_checks "$build/signoff" "${checks[@]}" "${checks_eco1[@]}"
+    run_checks "$build/signoff" "${checks[@]}"
     summary "$build/signoff" | tee "$build/signoff/summary.txt"
     ;;
   level)
@@ -287,9 +269,6 @@ case ${1:-} in
     ;;
   checks)
     run_checks "$build/signoff" "${checks[@]}"
-    ;;
-  checks_eco1)
-    run_checks "$build/signoff" "${checks_eco1[@]}"
     ;;
   summary)
     summary "$build/signoff" | tee "$build/signoff/summary.txt"

@@ -61,3 +61,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain flops in the floorplan stage and the chains are stitched in placement"
+
+# Release 1.2 recovery goals: power 10% below release 1.1 (20.46 mW, r22)
+# on what is not the fixed macro estimate (5.5 mW), and cell area not above
+# release 1.1's
+[[goal]]
+figure = "power_mw"
+max = 19.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 3196

@@ -164,3 +164,14 @@ names = [
     "n_snp_data[63]"
 ]
 reason = "reserved bits [63:39] of the region probe, driven 0 (Interface, sections 3 and 3.6)"
+
+# Release 1.2 recovery goals: block power 10% below release 1.1 (168.5 mW,
+# r22) on what is not the slices' fixed macro estimate (44 mW), and the
+# top's own cell area not above release 1.1's
+[[goal]]
+figure = "power_mw"
+max = 156.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 2924

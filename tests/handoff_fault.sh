@@ -111,29 +111,29 @@ EOF
 expect_fail other_run_view "^FAIL sf_slice: sign-off judged .*sf_slice/6_final.gds in another version" \
   "$scratch/other_run_view/manifest.json"
 
-# A manifest whose sf_top_eco1 run did not pass
-fault_tree eco_verdict
-${PYTHON:-python3} - "$scratch/eco_verdict/manifest.json" <<'EOF'
+# A manifest whose sf_top run did not pass
+fault_tree top_verdict
+${PYTHON:-python3} - "$scratch/top_verdict/manifest.json" <<'EOF'
 import json, sys
 manifest = json.load(open(sys.argv[1]))
-manifest["verdicts"]["sf_top_eco1"]["verdict"] = "FAIL"
+manifest["verdicts"]["sf_top"]["verdict"] = "FAIL"
 json.dump(manifest, open(sys.argv[1], "w"), indent=2)
 EOF
-expect_fail eco_verdict "^FAIL sf_top_eco1: SIGNOFF FAIL" "$scratch/eco_verdict/manifest.json"
+expect_fail top_verdict "^FAIL sf_top: SIGNOFF FAIL" "$scratch/top_verdict/manifest.json"
 
-# A sf_top_eco1 run that judged another database than the top's views
-# were made from, as when the ECO'd top is rebuilt after its run
-fault_tree eco_other_database
-${PYTHON:-python3} - "$scratch/eco_other_database/manifest.json" <<'EOF'
+# A sf_top run that judged another database than the top's views were
+# made from, as when the top is rebuilt after its run
+fault_tree top_other_database
+${PYTHON:-python3} - "$scratch/top_other_database/manifest.json" <<'EOF'
 import json, sys
 manifest = json.load(open(sys.argv[1]))
-run = manifest["verdicts"]["sf_top_eco1"]
+run = manifest["verdicts"]["sf_top"]
 digest = run["judged_database_sha256"]
 run["judged_database_sha256"] = digest[:-1] + ("0" if digest[-1] != "0" else "1")
 json.dump(manifest, open(sys.argv[1], "w"), indent=2)
 EOF
-expect_fail eco_other_database "^FAIL sf_top: views from sf_top_eco1, .* but that run judged" \
-  "$scratch/eco_other_database/manifest.json"
+expect_fail top_other_database "^FAIL sf_top: views from sf_top, .* but that run judged" \
+  "$scratch/top_other_database/manifest.json"
 
 # A view that is named but gone
 view=$(view_of_kind netlist)

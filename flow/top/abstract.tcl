@@ -50,16 +50,18 @@ if {$routed} {
 }
 
 # -----------------------------------------------------------------------------
-# Constraints without driving cells
+# Constraints without drivers and loads
 # -----------------------------------------------------------------------------
-# write_timing_model counts the clock port's driving cell into every arc, so
-# each set_driving_cell is dropped from a copy of the slice's SDC.
+# write_timing_model counts the clock port's driving cell into every arc,
+# and the SDC's output load on top of the load index of each output arc, so
+# each set_driving_cell and set_load is dropped from a copy of the slice's
+# SDC. The top times the arcs at the loads that it sees.
 set channel [open $::env(SLICE_SDC)]
 set text [string map [list "\\\n" " "] [read $channel]]
 close $channel
 set kept {}
 foreach line [split $text "\n"] {
-    if {![regexp {^\s*set_driving_cell\M} $line]} {
+    if {![regexp {^\s*(set_driving_cell|set_load)\M} $line]} {
         lappend kept $line
     }
 }

@@ -18,7 +18,11 @@ TOP_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 # route like signals.
 TOP_LAYERS := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7
 
-TOP_CTS_KEY   := $(call key,$(TOP_PLACE_KEY), \
+# The clock-tree stage runs at one thread. At 8 threads its hold repair
+# wrote a different database in six of nine runs from the same inputs, and
+# at one thread the same database three times (r19, r21, r22).
+TOP_CTS_THREADS := 1
+TOP_CTS_KEY   := $(call key,$(TOP_PLACE_KEY) $(TOP_CTS_THREADS), \
                    flow/top/cts.tcl flow/top/scan_reorder.tcl flow/common/clock_tree.tcl flow/common/summary.tcl $(TIMING_TCL) \
                    $(TOP_SDC) $(SIGNOFF_SDC))
 # Detailed routing is most of the top's build and runs with nothing else
@@ -51,7 +55,7 @@ TOP_FINAL_KEY := $(call key,$(TOP_ROUTED_KEY) $(TOP_ROUTED), \
                    flow/common/summary.tcl $(TIMING_TCL) $(TOP_SDC) $(TOP_SHIFT_SDC) \
                    $(SIGNOFF_SDC) $(PLATFORM_DIR)/rcx_patterns.rules)
 TOP_GDS_KEY   := $(call key,$(TOP_FINAL_KEY) $(SLICE_GDS_KEY), \
-                   $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py \
+                   flow/common/stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt \
                    $(FLOW_HOME)/util/generate_klayout_tech.py $(CELL_GDS))
 TOP_ROUTED_PICTURE_KEY := $(call key,$(TOP_FINAL_KEY), \
                    flow/common/picture.tcl)
@@ -61,7 +65,7 @@ TOP_ROUTED_PICTURE_KEY := $(call key,$(TOP_FINAL_KEY), \
 # -----------------------------------------------------------------------------
 $(TOP)/cts.$(TOP_CTS_KEY).done: $(TOP)/place.$(TOP_PLACE_KEY).done
 	$(call run_stage,sf_top clock tree,$(TOP)/logs/4_cts.log,$(TOP)/cts, \
-	  OUT_DIR=$(TOP) SDC=$(TOP_SDC) $(TOP_VIEWS) openroad -no_init -exit flow/top/cts.tcl)
+	  THREADS=$(TOP_CTS_THREADS) OUT_DIR=$(TOP) SDC=$(TOP_SDC) $(TOP_VIEWS) openroad -no_init -exit flow/top/cts.tcl)
 	@cat $(TOP)/cts_tree.rpt $(TOP)/cts_summary.rpt
 
 $(TOP)/route.$(TOP_ROUTE_KEY).done: $(TOP)/cts.$(TOP_CTS_KEY).done
@@ -120,11 +124,11 @@ $(TOP)/gds.$(TOP_GDS_KEY).done: $(TOP)/final.$(TOP_FINAL_KEY).done $(SLICE)/gds.
 	  { $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	      --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(TOP)/klayout.lyt \
 	      --lef-files $(TOP_LEFS) --reference-dir $(TOP) && \
-	    GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	    klayout -zz \
 	      -rd design_name=sf_top -rd in_def=$(TOP)/6_final.def \
-	      -rd in_files="$(CELL_GDS) $(SLICE)/6_final.gds" -rd seal_file= -rd layer_map= \
+	      -rd in_files="$(CELL_GDS) $(SLICE)/6_final.gds" -rd allow_empty='fakeram.*' \
 	      -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$(TOP)/6_final.gds \
-	      -r $(FLOW_HOME)/util/def2stream.py; })
+	      -r flow/common/stream.py; })
 
 $(TOP)/routed_picture.$(TOP_ROUTED_PICTURE_KEY).done: $(TOP)/final.$(TOP_FINAL_KEY).done
 	$(call run_stage,sf_top routed picture,$(TOP)/logs/6_final_picture.log,$(TOP)/routed_picture, \
