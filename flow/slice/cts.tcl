@@ -27,16 +27,21 @@ set dbu   [$block getDbUnitsPerMicron]
 # -----------------------------------------------------------------------------
 # SRAM clock pins
 # -----------------------------------------------------------------------------
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well ahead of the registers. Their clock pins are cut from the root net
-# here and fed from the register tree once it is built.
-set sram_clocks {}
+# Each SRAM's clock comes through a clock gate of its own, which the tree
+# builder would hang on a macro tree clocked well ahead of the registers.
+# The gates' clock inputs are cut from the root net here and fed from the
+# register tree once it is built.
+set sram_gates [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set clock_pin [$inst findITerm clk]
-        dict set sram_clocks [$inst getName] [[$clock_pin getNet] getName]
-        $clock_pin disconnect
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
+    set gate [[driver_of [[$inst findITerm clk] getNet]] getInst]
+    if {![is_gate $gate]} {
+        error "cts: the clock of [$inst getName] does not come from a clock gate"
+    }
+    [$gate findITerm CLK] disconnect
+    dict set sram_gates [$inst getName] $gate
 }
 
 # -----------------------------------------------------------------------------
@@ -143,11 +148,12 @@ detailed_placement
 # SRAM clock taps
 # -----------------------------------------------------------------------------
 # Each SRAM gets a buffer of its own beside its clock pin, because the pin's
-# 25 fF is as much as a leaf buffer's whole load. One branch buffer feeds
-# the five. It hangs on the register tree above the register leaf nearest
-# the SRAMs, at the level whose arrival brings the SRAMs closest to the
-# registers' mean at the slow corner. Leaves behind clock gates are passed
-# over, and taps straight on a shared net slowed its registers by 30 ps.
+# 25 fF is as much as a leaf buffer's whole load, and its clock gate goes
+# beside that buffer. One branch buffer feeds the five gates. It hangs on
+# the register tree above the register leaf nearest the SRAMs, at the level
+# whose arrival brings the SRAMs closest to the registers' mean at the slow
+# corner. Leaves behind clock gates are passed over, and taps straight on a
+# shared net slowed its registers by 30 ps.
 proc register_leaves {root_net} {
     set leaves {}
     set pending [list $root_net]
@@ -230,7 +236,7 @@ $branch_net setSigType CLOCK
 set x_sum 0
 set y_sum 0
 set sram_pins {}
-dict for {name net_name} $sram_clocks {
+dict for {name gate} $sram_gates {
     set sram [$block findInst $name]
     set clock_pin [$sram findITerm clk]
     set pin_box [$clock_pin getBBox]
@@ -241,24 +247,31 @@ dict for {name net_name} $sram_clocks {
     lappend sram_pins [string map {\\ ""} $name]/clk
 
     regsub -all {[\\\[\]]+} $name _ plain_name
+    set gated_net [$clock_pin getNet]
+    $clock_pin disconnect
     set tap [odb::dbInst_create $block $tap_master ${plain_name}_clock_tap]
     set tap_net [odb::dbNet_create $block ${plain_name}_clock]
     $tap_net setSigType CLOCK
-    [$tap findITerm A] connect $branch_net
+    [$tap findITerm A] connect $gated_net
     [$tap findITerm Y] connect $tap_net
     $clock_pin connect $tap_net
+    [$gate findITerm CLK] connect $branch_net
 
     set box [$sram getBBox]
     if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
         set x [expr {[$box xMin] - $halo - [$tap_master getWidth]}]
+        set gate_x [expr {$x - [[$gate getMaster] getWidth]}]
     } else {
         set x [expr {[$box xMax] + $halo}]
+        set gate_x [expr {$x + [$tap_master getWidth]}]
     }
     $tap setLocation $x $pin_y
     $tap setPlacementStatus PLACED
+    $gate setLocation $gate_x $pin_y
+    $gate setPlacementStatus PLACED
 }
-set centre_x [expr {$x_sum / [dict size $sram_clocks]}]
-set centre_y [expr {$y_sum / [dict size $sram_clocks]}]
+set centre_x [expr {$x_sum / [dict size $sram_gates]}]
+set centre_y [expr {$y_sum / [dict size $sram_gates]}]
 $branch setLocation $centre_x $centre_y
 $branch setPlacementStatus PLACED
 

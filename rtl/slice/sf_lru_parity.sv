@@ -6,6 +6,7 @@ module sf_lru_parity
   import sf_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  scan_en,
 
   // Macro port
   input  logic                  enable,
@@ -26,6 +27,7 @@ module sf_lru_parity
 
   sf_sram_256x32 u_sram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable),
     .write      (write),
     .address    (address),

@@ -238,6 +238,7 @@ module sf_slice
   // ---------------------------------------------------------------------------
   sf_table u_table (
     .clk         (clk),
+    .scan_en     (scan_en),
     .enable      (table_enable),
     .write       (table_write),
     .address     (macro_address),
@@ -252,6 +253,7 @@ module sf_slice
 
   sf_lru_parity u_lru_parity (
     .clk         (clk),
+    .scan_en     (scan_en),
     .enable      (lru_enable),
     .write       (lru_write),
     .address     (macro_address),

@@ -6,6 +6,7 @@ module sf_table
   import sf_pkg::*;
 (
   input  logic                       clk,
+  input  logic                       scan_en,
 
   // Macro port, shared address and write data
   input  logic [WAYS/2-1:0]          enable,
@@ -28,6 +29,7 @@ module sf_table
   for (genvar k = 0; k < WAYS / 2; k++) begin : g_macro
     sf_sram_256x64 u_sram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (enable[k]),
       .write      (write),
       .address    (address),
