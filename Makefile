@@ -84,7 +84,9 @@ SLICE_ROUTE_KEY     := $(call key,$(SLICE_CTS_KEY) $(SLICE_LAYERS), \
                          $(SLICE_SDC) $(SIGNOFF_SDC))
 SLICE_ECO_KEY       := $(call key,$(SLICE_ROUTE_KEY), \
                          flow/common/eco.tcl flow/common/extract.tcl flow/common/net_names.tcl flow/common/route_check.tcl \
-                         flow/common/summary.tcl $(TIMING_TCL) \
+                         flow/common/summary.tcl flow/common/eco_route.sh flow/common/eco_route_nets.tcl \
+                         flow/common/eco_route_scratch.tcl flow/common/eco_spacing_check.tcl flow/common/eco_corner_patch.tcl \
+                         flow/common/wire_shapes.tcl flow/common/wire_signatures.tcl $(TIMING_TCL) \
                          $(SLICE_SDC) $(SIGNOFF_SDC) $(PLATFORM_DIR)/rcx_patterns.rules)
 # The final database comes from the ECO stage, or with SLICE_ROUTED=route
 # straight from the routing stage.
@@ -139,12 +141,16 @@ $(SLICE)/route.$(SLICE_ROUTE_KEY).done: $(SLICE)/cts.$(SLICE_CTS_KEY).done
 
 # Slews and hold are repaired on extracted parasitics of the routed
 # database, by threshold-voltage swaps first, and only nets that changed
-# are routed again. The extraction has a session of its own.
+# are routed again, with every other wire held (flow/common/eco_route.sh).
+# The extraction has a session of its own.
 $(SLICE)/eco.$(SLICE_ECO_KEY).done: $(SLICE)/route.$(SLICE_ROUTE_KEY).done
 	$(call run_stage,sf_slice ECO,$(SLICE)/logs/5_eco.log,$(SLICE)/eco, \
 	  { DB=$(SLICE)/5_route.odb SPEF=$(SLICE)/5_route.spef openroad -no_init -exit flow/common/extract.tcl && \
-	    OUT_DIR=$(SLICE) SDC=$(SLICE_SDC) $(SLICE_LAYERS) openroad -no_init -exit flow/common/eco.tcl; })
+	    OUT_DIR=$(SLICE) SDC=$(SLICE_SDC) $(SLICE_LAYERS) openroad -no_init -exit flow/common/eco.tcl && \
+	    SDC=$(SLICE_SDC) $(SLICE_LAYERS) flow/common/eco_route.sh $(SLICE); })
 	@cat $(SLICE)/eco_before.rpt
+	@grep -E "^(eco:|eco_route:|nets_rerouted|router_markers|held_nets_changed|spacing_markers|corner_patches)" \
+	  $(SLICE)/logs/5_eco.log
 
 # Timing is reported on extracted parasitics in each mode, one session each.
 $(SLICE)/final.$(SLICE_FINAL_KEY).done: $(SLICE)/$(SLICE_ROUTED).$(SLICE_ROUTED_KEY).done

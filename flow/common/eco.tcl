@@ -2,17 +2,22 @@
 # eco.tcl : slew and hold repair on extracted parasitics of a routed level
 # =============================================================================
 # It reads the routed database ROUTED_IN.odb of OUT_DIR (5_route by
-# default; the top's is 5_clock, the clock-balance stage's) and repairs on
-# the parasitics of ROUTED_IN.spef, which flow/common/extract.tcl writes in
-# a session of its own. It routes what changed and writes 5_eco.odb.
-# SIGNAL_LAYERS and CLOCK_LAYERS give the level's routing layers, and
-# SLICE_LIB_SS and SLICE_LIB_FF the slice's views at the top.
+# default, and at the top 5_clock, the clock-balance stage's) and repairs
+# on the parasitics of ROUTED_IN.spef, which flow/common/extract.tcl writes
+# in a session of its own. SIGNAL_LAYERS and CLOCK_LAYERS give the level's
+# routing layers, and SLICE_LIB_SS and SLICE_LIB_FF the slice's views at
+# the top. When a net changed, it writes the repaired database
+# 5_eco_repair.odb and the changed nets to eco_changed_nets.txt, and
+# flow/common/eco_route.sh routes them into 5_eco.odb with every other wire
+# held. Otherwise it writes 5_eco.odb with the routed wires as they stand.
 
 source flow/common/libraries.tcl
 set_thread_count $::env(THREADS)
 
 set out_dir $::env(OUT_DIR)
 set routed_in [expr {[info exists ::env(ROUTED_IN)] ? $::env(ROUTED_IN) : "5_route"}]
+set changed_file $out_dir/eco_changed_nets.txt
+file delete -force $out_dir/5_eco.odb $out_dir/5_eco_repair.odb $changed_file
 source flow/common/corners.tcl
 
 # -----------------------------------------------------------------------------
@@ -94,12 +99,10 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-# The router routes the whole design again from its guides, however small
-# the change, and on the slice that left M1 and M2 spacing markers that did
-# not clear (927 after its first pass and 890 after its second, r11). A
-# slew is therefore mended first by swapping the net's driver to its SLVT
-# flavour, which moves no wire; only what that leaves is buffered. Slews
-# are held 10% under the limit.
+# A slew is mended first by swapping the net's driver to its SLVT flavour,
+# which moves no wire, and only what that leaves is buffered, because
+# every net that a buffer touches must be routed again. Slews are held 10%
+# under the limit.
 proc slew_violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
@@ -266,64 +269,23 @@ puts "eco: $new_cells cells added, $resized resized, [llength $changed] nets rou
 global_route -end_incremental
 
 # -----------------------------------------------------------------------------
-# Detailed route
-# -----------------------------------------------------------------------------
-# The router can stop on a pin of a net that the repair did not touch,
-# which it can no longer reach (DRT-1231). The wires of that pin's cell
-# are then taken out too, and the route runs again, at most three times.
-# When no net changed, the routing of the routed database stands as it is,
-# with the routing stage's report (the clock-balance stage changes no
-# wire).
-set drc_report $out_dir/5_eco_drc.rpt
-if {![llength $changed]} {
-    puts "eco: no net changed, the routed wires stand"
-    set drc_report $out_dir/5_route_drc.rpt
-} else {
-    set attempt 1
-    while {1} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route \
-                -output_drc $out_dir/5_eco_drc.rpt \
-                -drc_report_iter_step 5 \
-                -verbose 1
-        } message]
-        set router_log [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        set pins [lmap {match pin} \
-            [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $router_log] {set pin}]
-        if {$attempt >= 3 || ![llength $pins]} {
-            error "eco: detailed route stopped: $message"
-        }
-        foreach pin $pins {
-            set inst_name [file dirname $pin]
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {\\ ""} $inst_name]]
-            }
-            if {$inst eq "NULL"} {
-                error "eco: the router named $pin, which is not in the design"
-            }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
-            puts "eco: wires of $inst_name taken out after DRT-1231"
-        }
-        incr attempt
-    }
-}
-
-# -----------------------------------------------------------------------------
 # Checkpoint
 # -----------------------------------------------------------------------------
-global_connect
-report_design_area
-write_db $out_dir/5_eco.odb
+# With no net changed, the routing stage's report stands for the wires,
+# since the clock-balance stage changes none either.
+set channel [open $changed_file w]
+puts -nonewline $channel [join $changed "\n"]
+close $channel
+if {![llength $changed]} {
+    puts "eco: no net changed, the routed wires stand"
+    global_connect
+    report_design_area
+    write_db $out_dir/5_eco.odb
 
-source flow/common/route_check.tcl
-check_routing $drc_report $out_dir/5_eco_antennas.rpt
+    source flow/common/route_check.tcl
+    check_routing $out_dir/5_route_drc.rpt $out_dir/5_eco_antennas.rpt
+} else {
+    global_connect
+    report_design_area
+    write_db $out_dir/5_eco_repair.odb
+}

@@ -46,8 +46,10 @@ TOP_CLOCK_KEY := $(call key,$(TOP_ROUTE_KEY) $(SLICE_FINAL_KEY) $(TOP_CLOCK_ROUN
 # the clock balance too.
 TOP_ECO_KEY   := $(call key,$(TOP_CLOCK_KEY), \
                    flow/common/eco.tcl flow/common/extract.tcl flow/common/net_names.tcl \
-                   flow/common/route_check.tcl flow/common/summary.tcl $(TIMING_TCL) \
-                   $(TOP_SDC) $(SIGNOFF_SDC) $(PLATFORM_DIR)/rcx_patterns.rules)
+                   flow/common/route_check.tcl flow/common/summary.tcl flow/common/eco_route.sh \
+                   flow/common/eco_route_nets.tcl flow/common/eco_route_scratch.tcl flow/common/eco_spacing_check.tcl \
+                   flow/common/eco_corner_patch.tcl flow/common/wire_shapes.tcl flow/common/wire_signatures.tcl \
+                   $(TIMING_TCL) $(TOP_SDC) $(SIGNOFF_SDC) $(PLATFORM_DIR)/rcx_patterns.rules)
 TOP_ROUTED     ?= eco
 TOP_ROUTED_KEY := $(if $(filter eco,$(TOP_ROUTED)),$(TOP_ECO_KEY),$(if $(filter clock,$(TOP_ROUTED)),$(TOP_CLOCK_KEY),$(TOP_ROUTE_KEY)))
 TOP_FINAL_KEY := $(call key,$(TOP_ROUTED_KEY) $(TOP_ROUTED), \
@@ -87,16 +89,19 @@ $(TOP)/clock.$(TOP_CLOCK_KEY).done: $(TOP)/route.$(TOP_ROUTE_KEY).done $(SLICE)/
 # The swaps follow data paths back to the launching register, whose
 # flavour may change, and stop at its clock pin, so the clock buffers keep
 # the flavours that the clock-balance stage gave them; the flat clock
-# check reads the final database. When a buffer is added,
-# detailed routing runs at the routing stage's thread count, since the
-# router then goes over the whole top again, and the stage fails on any
-# marker that it leaves.
+# check reads the final database. The nets that changed are routed with
+# every other wire held (flow/common/eco_route.sh), at the routing stage's
+# thread count, and the stage fails on any marker left on a routed net and
+# on any held net whose wiring changed.
 $(TOP)/eco.$(TOP_ECO_KEY).done: $(TOP)/clock.$(TOP_CLOCK_KEY).done
 	$(call run_stage,sf_top ECO,$(TOP)/logs/5_eco.log,$(TOP)/eco, \
 	  { DB=$(TOP)/5_clock.odb SPEF=$(TOP)/5_clock.spef openroad -no_init -exit flow/common/extract.tcl && \
 	    THREADS=$(TOP_ROUTE_THREADS) OUT_DIR=$(TOP) ROUTED_IN=5_clock SDC=$(TOP_SDC) $(TOP_VIEWS) $(TOP_LAYERS) \
-	      openroad -no_init -exit flow/common/eco.tcl; })
+	      openroad -no_init -exit flow/common/eco.tcl && \
+	    THREADS=$(TOP_ROUTE_THREADS) SDC=$(TOP_SDC) $(TOP_VIEWS) $(TOP_LAYERS) flow/common/eco_route.sh $(TOP); })
 	@cat $(TOP)/eco_before.rpt $(TOP)/eco_after.rpt
+	@grep -E "^(eco:|eco_route:|nets_rerouted|router_markers|held_nets_changed|spacing_markers|corner_patches)" \
+	  $(TOP)/logs/5_eco.log
 
 # -----------------------------------------------------------------------------
 # Final database, parasitics and timing

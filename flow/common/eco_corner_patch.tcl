@@ -1,5 +1,5 @@
 # =============================================================================
-# corner_patch.tcl : corner spacing markers cleared by line-end patches
+# eco_corner_patch.tcl : corner spacing markers cleared by line-end patches
 # =============================================================================
 # The rule check's corner-spacing markers lie between two line ends on
 # neighbouring tracks, 0.018 um apart across the tracks and staggered by
@@ -7,12 +7,12 @@
 # corner rule. The routed net's end is lengthened along its track by a
 # patch, past the held end by 0.002 um, so that the two ends run side by
 # side at the layer's 0.018 um spacing and no longer face corner to corner.
-# Only wires of nets that the ECO routed get a patch; a held wire is never
-# changed. ECO_DB is the routed database, ECO_NETS the routed nets,
+# Only wires of nets that the ECO routed get a patch, and a held wire is
+# never changed. ECO_DB is the routed database, ECO_NETS the routed nets,
 # ECO_MARKERS the rule check's report, ECO_ODB_OUT the patched database.
 # Other markers, and corner markers with no routed line end on them, are
-# listed and left to the next routing round; the stage's rule check runs
-# again on the result.
+# listed and left to the next routing round, and the stage's rule check
+# runs again on the result.
 
 source [file join [file dirname [info script]] wire_shapes.tcl]
 read_db $::env(ECO_DB)
@@ -22,14 +22,6 @@ set units [$block getDbUnitsPerMicron]
 set past  [expr {round(0.002 * $units)}]
 
 set routed [read_names $::env(ECO_NETS)]
-
-proc find_net {block name} {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\[ [ \\] ]} $name]]
-    }
-    return $net
-}
 
 # Boxes of a net's wire on one layer, vias' enclosures among them
 proc layer_boxes {tech block net layer_name} {
@@ -54,15 +46,11 @@ proc layer_boxes {tech block net layer_name} {
     return $boxes
 }
 
-set channel [open $::env(ECO_MARKERS)]
-set text [read $channel]
-close $channel
-
 set patches [dict create]
 set patched 0
 set skipped {}
-foreach {all type sources x0 y0 x1 y1 layer_name} [regexp -all -inline \
-        {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+foreach marker [read_markers $::env(ECO_MARKERS)] {
+    lassign $marker type sources x0 y0 x1 y1 layer_name
     if {$type ne "Corner Spacing"} {
         lappend skipped "$type on $layer_name at ($x0, $y0)"
         continue
@@ -77,7 +65,7 @@ foreach {all type sources x0 y0 x1 y1 layer_name} [regexp -all -inline \
     # The routed net whose box has a corner on the marker's box and lies
     # outside it
     set done 0
-    foreach source $sources {
+    foreach source [regexp -all -inline {\S+} $sources] {
         if {$done || ![string match net:* $source]} {
             continue
         }
@@ -124,17 +112,14 @@ dict for {name net_patches} $patches {
         lappend operations [list path $layer_name ROUTED $layer_name] \
             [list point $px0 $py0 [incr id]] \
             [list rect 0 0 [expr {$px1 - $px0}] [expr {$py1 - $py0}]]
-        puts "corner_patch: $name $layer_name ([expr {double($px0) / $units}], [expr {double($py0) / $units}])\
+        puts "eco_corner_patch: $name $layer_name ([expr {double($px0) / $units}], [expr {double($py0) / $units}])\
             - ([expr {double($px1) / $units}], [expr {double($py1) / $units}])"
     }
     odb::dbWire_destroy [$net getWire]
     encode_wire $tech $block $net $operations
 }
 write_db $::env(ECO_ODB_OUT)
-if {[info exists ::env(ECO_DEF_OUT)]} {
-    write_def $::env(ECO_DEF_OUT)
-}
 puts "corner_patches $patched on [dict size $patches] nets"
 foreach line $skipped {
-    puts "corner_patch: left, $line"
+    puts "eco_corner_patch: left, $line"
 }

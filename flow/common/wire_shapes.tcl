@@ -1,5 +1,5 @@
 # =============================================================================
-# wire_shapes.tcl : shapes, signatures and opens of routed nets
+# wire_shapes.tcl : shapes, signatures and markers of routed nets
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -86,6 +86,35 @@ proc read_names {file_name} {
     }
     close $channel
     return $names
+}
+
+# A net by the name that a router report gives, which may escape the
+# brackets of a bus bit or not
+proc find_net {block name} {
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name] [string map {\\[ [ \\] ]} $name]] {
+        set net [$block findNet $candidate]
+        if {$net ne "NULL"} {
+            return $net
+        }
+    }
+    return NULL
+}
+
+# Marker records {type sources x0 y0 x1 y1 layer} of a router report
+proc read_markers {file_name} {
+    set channel [open $file_name]
+    set text [read $channel]
+    close $channel
+    set markers {}
+    foreach {all type sources x0 y0 x1 y1 layer} [regexp -all -inline \
+            {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(\s*([-0-9.]+), ([-0-9.]+)\s*\) - \(\s*([-0-9.]+), ([-0-9.]+)\s*\) on Layer (\S+)} $text] {
+        lappend markers [list [string trim $type] $sources $x0 $y0 $x1 $y1 $layer]
+    }
+    set listed [regexp -all {violation type:} $text]
+    if {$listed != [llength $markers]} {
+        error "read_markers: $file_name lists $listed markers, of which [llength $markers] were read"
+    }
+    return $markers
 }
 
 # A technology via first, then one that the block generated
