@@ -343,6 +343,14 @@ $(FLAT_SESSIONS): flat_timing_%:
 clock_flat:
 	$(FLAT_INPUTS) SDC=constraints/sf_top_func.sdc sta -no_init -no_splash -exit scripts/clock_report.tcl
 
+# Power by cell kind and register group, from each level's sign-off run
+# under $(BUILD)/signoff; the top also lists the slices from the slice's run.
+.PHONY: power_breakdown
+power_breakdown:
+	$(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff/sf_slice --config signoff/sf_slice.toml
+	$(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff/sf_top --config signoff/sf_top.toml \
+	  --block $(BUILD)/signoff/sf_slice signoff/sf_slice.toml
+
 own_faults: slice_final
 	tests/scan_shift_fault.sh $(SLICE)/6_final.odb
 	tests/reset_x_fault.sh
@@ -350,6 +358,7 @@ own_faults: slice_final
 	tests/clock_report_fault.sh $(SLICE)/4_cts.odb
 	tests/flat_timing_fault.sh $(TOP_FINAL_V) $(TOP_FINAL_SPEF)
 	tests/sync_chain_fault.sh $(TOP)
+	SCRATCH=$(BUILD)/own_faults/power_breakdown tests/power_breakdown_fault.sh $(BUILD)/signoff/sf_slice signoff/sf_slice.toml
 
 # -----------------------------------------------------------------------------
 # Everything
