@@ -267,9 +267,10 @@ flight could then be performed after the ring side had answered it busy.
 4.3 Slice fence
 ---------------
 
-Release 1.1 adds the ``FENCE`` register (interface specification, sections
-5.8 and 6.3). It is made in the top alone, as a small change to the routed
-1.0 top, and the hardened slice is used as it is.
+Release 1.1 added the ``FENCE`` register (interface specification, sections
+5.8 and 6.3) as a change to the routed 1.0 top. From release 1.2 on it is
+part of the RTL, and both levels are built with it. It is made in the top
+alone, and the slice has no part in it.
 
 The changes are listed below.
 
@@ -388,6 +389,15 @@ placed around the slice's span.
 Clock gates are ASAP7 ICG cells behind ``sf_clock_gate``, with their test
 enable on ``scan_en``.
 
+Each SRAM's clock passes a clock gate of its own in its wrapper
+(``sf_sram_256x64``, ``sf_sram_256x32``), enabled by the macro's own
+``ce_in``. The macro keeps its read data while ``ce_in`` is low, so the
+gate changes no cycle's behaviour. The slice's clock-tree stage cuts the
+five gates from the root before the tree is built, places each beside a
+tap buffer at its SRAM's clock pin, and feeds the five from one branch
+buffer on the register tree, at the level whose arrival brings the SRAM
+pins nearest the registers' mean at SS.
+
 7 Power
 =======
 
@@ -395,6 +405,14 @@ The slice's straps on M5 and M6 are joined by the top's straps on M7 to M9.
 The static IR drop limit of 3% per rail is shared as 1.0% inside a slice and
 2.0% at the top. SRAM power is estimated at 1.2 mW for each 256x64 and 0.7 mW
 for each 256x32.
+
+Power is the sign-off power check's figure on the workload run of the
+testbench, at 0.9 GHz. Beside the fixed estimate above, each SRAM's
+Liberty view charges 1.345 pJ on each clock edge at its ``clk`` pin, with
+or without an access, which is 2.42 mW at 0.9 GHz if the pin sees every
+edge. Without a gate the five SRAMs of a slice take 12.1 mW of a slice's
+20.46 mW this way (base build r23), more than every standard cell of the
+slice together, so the SRAM clocks are gated by their enables (section 6).
 
 8 Modes and scan
 ================

@@ -23,13 +23,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Chains as stitched
-set channel [open $out_dir/scan_order.txt]
+# Chains as stitched. The placement stage's files are only read, so that
+# the stage reads the same order when it runs again.
+set channel [open $out_dir/scan_order_placed.txt]
 gets $channel order_header
 set chains [dict create]
 while {[gets $channel line] >= 0} {
     if {![regexp {^(\d+) +(\d+) +(\S+) *$} $line -> chain position element]} {
-        error "scan reorder: $out_dir/scan_order.txt line not understood: $line"
+        error "scan reorder: $out_dir/scan_order_placed.txt line not understood: $line"
     }
     dict lappend chains $chain $element
 }
@@ -142,14 +143,14 @@ dict for {chain elements} $new_chains {
 }
 close $channel
 
-set channel [open $out_dir/scan_chains.txt]
+set channel [open $out_dir/scan_chains_placed.txt]
 set rows [split [string trimright [read $channel] "\n"] "\n"]
 close $channel
 set channel [open $out_dir/scan_chains.txt w]
 puts $channel [lindex $rows 0]
 foreach row [lrange $rows 1 end] {
     if {![regexp {^(\d+) +(\d+) +(\d+) +(even|odd) } $row -> chain length inversions parity]} {
-        error "scan reorder: $out_dir/scan_chains.txt line not understood: $row"
+        error "scan reorder: $out_dir/scan_chains_placed.txt line not understood: $row"
     }
     set elements [dict get $new_chains $chain]
     puts $channel [format "%-6d %-7d %-11d %-7s %-48s %s" $chain $length $inversions $parity \

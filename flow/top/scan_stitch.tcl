@@ -414,10 +414,10 @@ proc element_name {item} {
     return [string map {\\ ""} [$item getName]]
 }
 
-set report [open $out_dir/scan_chains.txt w]
+set report [open $out_dir/scan_chains_placed.txt w]
 puts $report [format "%-6s %-7s %-11s %-7s %-48s %s" \
     chain length inversions parity first_flop last_flop]
-set order [open $out_dir/scan_order.txt w]
+set order [open $out_dir/scan_order_placed.txt w]
 puts $order [format "%-6s %-9s %s" chain position element]
 foreach chain [lsort -integer [dict keys $chains]] {
     set path [dict get $chains $chain]
@@ -453,4 +453,4 @@ foreach entry [lsort -index 0 $excluded] {
     puts "scan: [string map {\\ ""} $name] left out, $reason"
 }
 close $channel
-puts "scan: chains written to $out_dir/scan_chains.txt"
+puts "scan: chains written to $out_dir/scan_chains_placed.txt"
