@@ -87,9 +87,12 @@ puts "Scan flops: $swapped swapped, $kept synchronizer flops kept"
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
-# The core is near 1.3:1 and sized so that the cells, scan flops included,
-# and the macros fill 53% of it. Row height and the M4 pitch meet every 2.16 um, so
-# margins and macro rows on that step keep the SRAM pins on M4 tracks.
+# The outline is the one fixed at RTL freeze (Specification, section 5.3):
+# a core of 2,227 sites by 344 rows, near 1.3:1, which the first netlist's
+# cells, scan flops included, and macros filled to 53%. A later netlist
+# keeps it, so the top's floorplan and the locked outline stand. Row height
+# and the M4 pitch meet every 2.16 um, so margins and macro rows on that
+# step keep the SRAM pins on M4 tracks.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -102,22 +105,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-set utilization  0.53
-set aspect       1.3
 set row_height   0.270
 set site_width   0.054
 set margin_y     2.160
 set margin_x     1.080
+set core_sites   2227
+set core_rows    344
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "Cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
-puts [format "Core %.3f x %.3f um, die %.3f x %.3f um" \
-    $core_width $core_height $die_width $die_height]
+puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, utilization %.3f" \
+    $core_width $core_height $die_width $die_height $utilization]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
