@@ -88,8 +88,10 @@ if {$level eq "sf_slice"} {
     set start_util [expr {([area_of $cells] + [area_of $macros]) / ($core_width * $core_height)}]
     rule start_utilization [expr {abs($start_util - 0.53) <= 0.02}] \
         [format "%.3f at the floorplan, target 0.53" $start_util]
-    rule aspect_setting [expr {[setting $flow_dir/floorplan.tcl aspect] == 1.3}] \
-        "aspect setting [setting $flow_dir/floorplan.tcl aspect]"
+    set die_width  [um [$die dx]]
+    set die_height [um [$die dy]]
+    rule outline [expr {abs($die_width - 122.418) < 0.001 && abs($die_height - 97.200) < 0.001}] \
+        [format "die %.3f x %.3f um, fixed at RTL freeze 122.418 x 97.200 um" $die_width $die_height]
     set aspect [expr {$core_width / $core_height}]
     rule aspect_ratio [expr {$aspect >= 1.2 && $aspect <= 1.4}] \
         [format "%.3f (%.1f x %.1f um)" $aspect $core_width $core_height]
