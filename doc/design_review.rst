@@ -427,8 +427,9 @@ finding with its cover. A cover marked open has not been run yet.
        measured on it.
      - the slice's span on extraction (``make clock_report``) and the flat
        clock check (``make clock_flat``) before and after each tree
-       change, in the runs' records; base build r23 gives the figures
-       before (open until a tree change is measured)
+       change, in the runs' records; r23 before any change (flat skew
+       92.9 ps, insertion 459.5 ps); r26's tree trial measured at the tree
+       stage only and not adopted (open: span on extraction not measured)
    * - F2
      - Hold left short on the routed top has no repair that the flow can
        make: with a scan-hop margin of 2.2 ps about 1 hop in 20 comes back
@@ -443,10 +444,11 @@ finding with its cover. A cover marked open has not been run yet.
        into the main flow's ECO stage, which routes any cell that it adds
        with every other wire held. The goal for hold buffers and lockup
        latches comes from a tree-stage trial and is not above 1,350.
-     - the ECO stage's trial on a routed slice with buffers added
-       (``runs/r24_eco_held_routing.rst``); the tree-stage trial's record
-       and the final stage's hold at FF with the count of cells that the
-       ECO stage adds (open)
+     - r24, the ECO stage on a routed slice with 10 and 46 buffers added:
+       no held net changed, but both trials stopped on one-net markers at
+       new via stubs (open); r23, where the top's ECO stage, then routing
+       the whole top, did not converge; r27, the tree-stage trial (1,173
+       to 627 hold buffers, not routed, not adopted)
    * - F3
      - Apart from ``BUFx5`` and ``BUFx4f`` every smaller size in the flow's
        cell set is narrower, so a downsize on the routed top moves pins and
@@ -457,8 +459,9 @@ finding with its cover. A cover marked open has not been run yet.
        routing. On the routed database only flavour swaps. Cell area is
        bounded at release 1.1's, so latches and new clock gates must be
        paid for by removed buffers and smaller cells.
-     - ``cell_area_um2`` goals of both levels in the sign-off runs, and the
-       record's table of cells by type (open)
+     - ``cell_area_um2`` goals of both levels in the sign-off runs (r23:
+       slice 3,196.3 failed by 0.3 um2, top 2,899.7 passed; r25: slice
+       3,178.3 passed); the table of cells by type (open)
    * - F4
      - The storage entries are already gated one by one (123 clock gates
        a slice at tracker depth 48, r01), 5.5 mW of a slice's 20.46 mW is
@@ -472,8 +475,10 @@ finding with its cover. A cover marked open has not been run yet.
        turn a hop. Further clock gates go only where the breakdown shows
        a register group that holds its value while clocked.
      - the power breakdown of each level before and after
-       (``runs/r23_base_build.rst`` for before) and the ``power_mw`` goals
-       in the sign-off runs (open)
+       (``make power_breakdown``; r23 before, r25 after the SRAM clock
+       gates) and the ``power_mw`` goals in the sign-off runs (r23: slice
+       20.46 and block 168.36 mW failed; r25: slice 11.21 mW passed; the
+       block with r25's slice not built, open)
    * - F5
      - The flow's stream step writes the GDS with KLayout's default
        options, which stamp the current time into it, so two builds with
@@ -482,6 +487,7 @@ finding with its cover. A cover marked open has not been run yet.
      - The project's own stream step (``flow/common/stream.py``) writes
        the GDS with ``gds2_write_timestamps`` false, and the DEFs and GDS
        are compared by SHA-256.
-     - the release run's checksums against an earlier build of the same
-       commit (open); two streams of one DEF in r23
+     - two streams of one DEF in r23 gave one SHA-256, and the step failed
+       on a missing cell layout; the release run's checksums against an
+       earlier build of the same commit (open)
 

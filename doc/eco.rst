@@ -9,6 +9,11 @@ Sphalerite-SF release 1.1: slice fence as ECO
 1 Design
 ========
 
+This document describes release 1.1 as built at commit ebc9dec, from
+which it is rebuilt. Release 1.2 carries the fence in its RTL, and of the
+scripts named here only the routing of the changed nets remains, in the
+main flow's ECO stage (``flow/common/eco_route.sh``).
+
 Release 1.1 adds the ``FENCE`` register (Interface, section 5) to the
 signed-off top of release 1.0 without building the top again. The 1.0
 RTL, bench, scripts and databases stay as they were signed off, and

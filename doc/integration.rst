@@ -51,43 +51,35 @@ with an empty build folder, signed both off and then ran ``make
 handoff`` (release 1.0 at commit 93b4de9). Figures that r17 did not
 measure again keep the run that measured them.
 
-1.1 Views of release 1.1
-------------------------
+1.1 Views of release 1.1 and 1.2
+--------------------------------
 
-Release 1.1 adds the slice fence as an ECO on the routed 1.0 top. It was
-signed off in release run r22, in one ``make signoff`` from an empty
-build folder, whose ``make handoff`` then wrote its views at commit
-ebc9dec and passed its check (46 items); the earlier release runs r19
-(at 9622456) and r21 (at 5a954fe, on another 1.0 start) did so in more
-than one invocation. The ECO'd
-top's layout follows the 1.0 start that the build found
-(``doc/eco.rst``, section 2), so its GDS and DEF checksums are those of
-the release record. The slice is unchanged, so its
-views are those of release 1.0. The top's GDS, LEF,
-Liberty models, netlists and SPEF are written from the ECO'd top in
-``build/sf_top_eco1/``, which ``make handoff`` builds first with ``make
-eco``. The top's Liberty models still time the slices with the 1.0 top's
-slice models (``build/sf_top/abstract/``), because the ECO'd top was signed
-off with them.
+Release 1.1 added the slice fence as an ECO on the routed 1.0 top. Its
+views were written by ``make handoff`` at commit ebc9dec in release run
+r22 (46 items passed), from the ECO'd top in ``build/sf_top_eco1/`` and
+the 1.0 slice, and are rebuilt from that commit.
 
-Each level's views and report copy come from the sources below.
+From release 1.2 on both levels are built with the fence in the RTL, and
+``make handoff`` writes the views of the two levels as built. Each level's
+views and report copy come from the sources below.
 
-============  =================================  ============================  ================================
-Level         Database                           Sign-off configuration        Report copy
-============  =================================  ============================  ================================
-``sf_slice``  ``build/sf_slice/6_final.odb``     ``signoff/sf_slice.toml``     ``signoff/sf_slice.report.json``
-``sf_top``    ``build/sf_top_eco1/6_final.odb``  ``signoff/sf_top_eco1.toml``  ``signoff/sf_top.report.json``
-============  =================================  ============================  ================================
+============  ==============================  ==========================  ================================
+Level         Database                        Sign-off configuration      Report copy
+============  ==============================  ==========================  ================================
+``sf_slice``  ``build/sf_slice/6_final.odb``  ``signoff/sf_slice.toml``   ``signoff/sf_slice.report.json``
+``sf_top``    ``build/sf_top/6_final.odb``    ``signoff/sf_top.toml``     ``signoff/sf_top.report.json``
+============  ==============================  ==========================  ================================
 
-The manifest names the release (``release``, ``1.1``) and each level's
+The manifest names the release (``release``, ``1.2``) and each level's
 sign-off configuration (``configuration`` under ``sources``), and its
 ``verdicts`` table gives the verdict, the release flag and the judged
-database of the runs of ``sf_slice``, ``sf_top`` and ``sf_top_eco1``. The
-check requires release 1.1, SIGNOFF PASS under the release bars in all
-three runs, and a top database whose checksum equals that of the database
-judged by the ``sf_top_eco1`` run. ``make handoff_fault`` adds two faults
-for these rules, a ``sf_top_eco1`` verdict other than PASS and a
-``sf_top_eco1`` run that judged another database.
+database of the runs of ``sf_slice`` and ``sf_top``. The check requires
+release 1.2, SIGNOFF PASS under the release bars in both runs, and a top
+database whose checksum equals that of the database judged by the
+``sf_top`` run. ``make handoff_fault`` plants a ``sf_top`` verdict other
+than PASS and a ``sf_top`` run that judged another database, among its
+other faults. Release 1.2 is not signed off, so its hand-off has not been
+written.
 
 2 Outline
 =========

@@ -101,6 +101,18 @@ patch. The stage's final held-net check failed on it (``held_nets_changed
 - The per-round held-net check inside ``eco_route_nets.tcl`` with a planted
   fault.
 
-The change path does not pass on this slice until the stage tells the
-rule check's markers at the start apart from new ones. Until then a
-routed level whose ECO stage adds a cell stops there.
+5 Markers at the start
+======================
+
+A second trial ran the same rule check on the routed start over the same
+window and left out every marker of a round that equalled a start marker
+in rule, layer and box to the nanometre. The window of the start held
+7,373 markers (trial B) and 5,953 (trial A), yet none of a round's
+markers matched one, and the start had no M2 marker within 0.1 um of
+them. Both trials failed again after eight rounds on the same markers,
+with no held net changed. The markers at the new VIA12 to VIA23 stubs are
+therefore made by the scratch router, and leaving out the start's markers
+does not clear them, so that change was not kept. A routed level whose
+ECO stage adds a cell stops at this stage until the scratch router keeps
+off those stubs or the markers are shown false. The committed no-change
+path was run once more and wrote the same ``5_eco.odb`` byte for byte.

@@ -12,9 +12,9 @@ ideal. Hold is the fast corner's. Area is the standard-cell area after
 synthesis and the design area, macros and slices included, after
 placement. A dash marks a figure that the stage does not produce yet.
 
-=====  ===========  ============  ========  =======  ======  ========  =====  ============  ============================
+=====  ===========  ============  ========  =======  ======  ========  =====  ============  ==============================
 Run    Level        Stage         WNS (ps)  TNS      Hold    Overflow  DRC    Area (um2)    Record
-=====  ===========  ============  ========  =======  ======  ========  =====  ============  ============================
+=====  ===========  ============  ========  =======  ======  ========  =====  ============  ==============================
 r01    sf_slice     synthesis     --        --       --      --        --     2,440         ``r01_tracker_depth.rst``
 r02    sf_slice     placement     +127      0        --      --        --     6,013         ``r02_slice_placement.rst``
 r03    sf_top       bench         --        --       --      --        --     --            ``r03_bench_and_mutants.rst``
@@ -47,4 +47,10 @@ r21    sf_top_eco1  sign-off      +75.7     0        +11.9   0         0      13
 r22    sf_slice     sign-off      +30.7     0        +11.4   0         0      11,899        ``r22_release.rst``
 r22    sf_top       sign-off      +71.2     0        +12.6   0         0      136,794       ``r22_release.rst``
 r22    sf_top_eco1  sign-off      +69.8     0        +12.1   0         0      136,794       ``r22_release.rst``
-=====  ===========  ============  ========  =======  ======  ========  =====  ============  ============================
+r23    sf_slice     sign-off      +30.7     0        +11.4   0         0      11,899        ``r23_base_build.rst``
+r23    sf_top       sign-off      +74.3     0        +8.6    0         0      136,794       ``r23_base_build.rst``
+r24    sf_slice     ECO           +30.6     0        +14.0   --        7      --            ``r24_eco_held_routing.rst``
+r25    sf_slice     sign-off      +72.9     0        +12.2   0         0      11,876        ``r25_sram_clock_gates.rst``
+r26    sf_slice     clock tree    +46.9     0        +9.4    --        --     --            ``r26_slice_tree_trials.rst``
+r27    sf_top       clock tree    +46.4     0        +9.8    --        --     98,319        ``r27_top_hold_trials.rst``
+=====  ===========  ============  ========  =======  ======  ========  =====  ============  ==============================

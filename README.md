@@ -9,63 +9,87 @@ for ownership, with the grant held until every bypassed read to the region
 has completed. The block is built in ASAP7 at 0.9 GHz as eight identical
 hardened slices (`sf_slice`) under a shared top (`sf_top`).
 
-Release 1.1 adds a per-slice fence: the register `FENCE` at ring register
-0x01 takes chosen slices out of service while the other slices keep
-filtering. It is made as an ECO on the signed-off top of release 1.0,
-whose RTL, scripts and databases stay as they were and still rebuild
-(`doc/eco.rst`). Release 1.1 is signed off and handed off at commit
-ebc9dec (release run r22: one clone, one build folder from empty and one
-invocation of `make signoff`; see Releases).
+The register `FENCE` at ring register 0x01 takes chosen slices out of
+service while the other slices keep filtering. It came with release 1.1
+as an ECO on the signed-off top of release 1.0, and is part of the RTL
+from release 1.2 on.
+
+Release 1.2 is the next full build of both levels from RTL to GDS, with
+the fence in the RTL, and recovers power and area (section Release 1.2).
+It is not signed off yet. Releases 1.0 and 1.1 are signed off at their
+commits and are rebuilt from there.
 
 ![Routed block of release 1.0: eight slices about the spine, r16 and r17 (the same layout)](runs/sf_top_routed.png)
-
-![Routed ECO'd top of release 1.1 over the routed slices, r22; at this scale it looks as 1.0 does](runs/sf_top_eco1_routed.png)
 
 ## Releases
 
 The landed repository carries no tags, so each release is named by the
 commit that its release run built. A release run is one clean clone with
-an empty build folder, `SIGNOFF_FLAGS=--release make -j3 signoff` and
-`make handoff`.
+an empty build folder, `SIGNOFF_FLAGS=--release make -j3 signoff THREADS=8`
+and `make handoff`.
 
 | Release | Commit | Content | Release run | Result |
 | --- | --- | --- | --- | --- |
 | 1.0 | 93b4de9 | both levels from the RTL to GDS | r17 | SIGNOFF PASS at `sf_slice` (28 passed) and `sf_top` (29 passed), own checks 11 of 11, hand-off check 38 items |
-| 1.1 | ebc9dec | 1.0 with the slice fence, an ECO on the routed 1.0 top (`sf_top_eco1`) | r22 (one clone, build folder from empty, one invocation; the rebuilt 1.0 top was r19's recorded start) | SIGNOFF PASS at `sf_slice` (28 passed), `sf_top` (29 passed) and `sf_top_eco1` (30 passed) in one `make signoff` of 2 h 58 min; own checks 11 of 11 on 1.0 and 8 of 8 on 1.1; hand-off check 46 items, hand-off faults 8 of 8. Earlier release runs signed off 1.1 in more than one invocation: r19 on r19's start at 9622456, r21 on r21's start at 5a954fe |
+| 1.1 | ebc9dec | 1.0 with the slice fence, an ECO on the routed 1.0 top (`sf_top_eco1`) | r22 | SIGNOFF PASS at `sf_slice` (28 passed), `sf_top` (29 passed) and `sf_top_eco1` (30 passed) in one `make signoff` of 2 h 58 min; own checks 11 of 11 on 1.0 and 8 of 8 on 1.1; hand-off check 46 items |
+| 1.2 | not yet | both levels rebuilt with the fence in the RTL, power and area recovery | none yet | base build r23 and slice r25, not signed off (section Release 1.2) |
 
-The 1.0 top does not come out the same in every build. Its clock-tree
-stage gave six different databases from the same inputs in nine runs on
-one machine (r19, r21); they hold the same cells in the same places but
-name up to 23 hold buffers differently and turn up to two cells the other
-way, also with address-space randomization off (r21). The top's detailed
-routing, clock balance and figures follow from it: r14 and a later build of 93b4de9 on another
-machine routed with 6,986 markers after the first pass (top setup
-+80.5 ps, flat skew 93.0 ps), r16 and r17 with 6,990 (+69.5 ps, 94.2 ps)
-r19 with 6,928 (+71.2 ps, 94.3 ps) and r21 with 6,856 (+77.2 ps,
-93.1 ps). Each was signed off. The cause
-lies in the 1.0 scripts and is not removed, since that would change the
-signed-off layout; instead `eco/starts.txt` records the final DEF
-checksums of each start that a release run signed off (r17, r19 and r21; the
-other machine's build is not recorded, since its DEFs are not at hand),
-and the ECO stops on any other start (`tests/eco_start_fault.sh`) unless
-the same build folder's sign-off runs of `sf_slice` and `sf_top` passed
-its databases under the release bars (`tests/eco_start_report_fault.sh`).
-`make signoff` runs the start check after the top's run, so one
-invocation from an empty folder builds 1.0, signs it off and goes on to
-1.1 on whichever start the rebuild found; the release record then commits
-a new start to `eco/starts.txt` with its frozen table (`doc/eco.rst`,
-section 2). Before that path existed, the check stopped r19's and r21's
-release runs on their new starts, and 1.1 was signed off on r21's start
-in a third invocation. Release run r22's rebuild landed on r19's recorded
-start, so its single invocation took the recorded path; the same-build
-path ran only in a scratch trial (`runs/r22_release.rst`). Three runs of
-the top's clock-tree stage at one thread wrote one database, where three
-at 8 threads wrote three (r22): the variation comes with the stage's
-threads, but a one-thread stage is in the key of every 1.0 top stage and
-gives a top that no release run has signed off, so it is left to a
-release that rebuilds the top.
+A signed-off release is rebuilt from its own commit, in a clone of its
+own with `build` a link to an empty folder:
 
-## Targets and results
+    git clone REPOSITORY sf-1.1 && cd sf-1.1 && git checkout ebc9dec
+    ln -s /var/cache/sf-1.1/build build
+    SIGNOFF_FLAGS=--release make -j3 signoff THREADS=8 && make handoff
+
+Release 1.0 takes the same commands at 93b4de9. The 1.0 top's clock-tree
+stage ran at 8 threads and did not write the same database in every run
+(six databases in nine runs on one machine, r19 and r21), so a rebuild of
+1.0 or 1.1 can come out as another signed-off layout than the release
+run's; at 1.1 the ECO's start check then takes only a start that a
+release run recorded or that the same build's sign-off runs passed
+(`doc/eco.rst`, section 2, at ebc9dec). From release 1.2 on the stage runs
+at one thread, at which it wrote one database in three runs (r22).
+
+## Release 1.2
+
+Release 1.2 rebuilds both levels from the RTL with the fence in it, and
+recovers power and area. The targets and their state are below. The base
+build r23 (commit 38f76e0) is release 1.1's design rebuilt by the 1.2
+flow, before any recovery. Run r25 (commit a385c96) is the slice with its
+SRAM clocks gated. No 1.2 build is signed off yet. r23's top failed its
+sign-off run on 39 pins over the slew limit, which its ECO stage could
+not repair without routing the whole top again, and on the power goal,
+and r25's top was not built.
+
+| Target | Bound | 1.1 (r22) | Base build r23 | Recovery r25 |
+| --- | --- | --- | --- | --- |
+| `power_mw`, slice | at most 19.0 | 20.46 | 20.46 (sign-off goal failed) | 11.21 (goal passed) |
+| `power_mw`, block (`sf_top`) | at most 156.0 | 168.5 | 168.36 (goal failed) | about 94.3, an estimate: r23's top cells and 8 slices of r25 |
+| `cell_area_um2`, slice | at most 3,196 | 3,196.3 | 3,196.3 (goal failed by 0.3) | 3,178.3 (goal passed) |
+| `cell_area_um2`, top | at most 2,924 | 2,913.1 (1.0) | 2,899.7 (goal passed) | not built |
+| Setup at SS, 5% OCV, each level | at least +15 ps | slice +30.7, top +71.2 | slice +30.7, top +74.3 | slice +72.9 |
+| Hold at FF, each level | at least +5 ps | slice +11.4, top +12.6 | slice +11.4, top +8.6 (shift +3.3) | slice +12.2 |
+| Flat setup, hold | +15 ps, +5 ps | +64.9, +11.1 ps | +64.9, +8.6 ps (shift hold +3.3 ps) | not run |
+| Flat skew, insertion | 94.3 ps (aim 90), 590 ps | 94.3, 453.0 ps | 92.9, 459.5 ps | not run |
+| A slice's own sinks, nominal, extracted | 30 ps | 33.6 ps (r11) | not measured | not measured |
+| Hold buffers and latches at the top | at most 1,350 (aim 900, r27) | 1,350 | 1,173 at the tree stage, 78 at global route | not built |
+| Final DEF and GDS repeat | byte for byte | no | top placement and tree stage, slice DEF and GDS repeat; whole builds not compared | -- |
+| Decision latency, requests per cycle | 8 cycles, 0.99 | 8, 1.000, 1.000 | 8, 1.000, 1.000 | 8, 1.000, 1.000 |
+| SLVT share | at most 28% | 10.1% | 10.11% (slice 10.48%, top 7.07%) | not run |
+| Scan shift, reset simulation | every chain, no unknown | pass | 17 of 17 and 4 of 4 chains, no unknown | not run |
+
+The breakdown of r23 (`make power_breakdown`, records r23 and r25) ranks
+the levers. Of a slice's 20.46 mW, 18.27 mW is in its five SRAMs, and
+12.1 mW of that is the clock energy that each SRAM's Liberty view
+charges on every edge at its `clk` pin, accessed or not. The clock
+network takes 1.17 mW, the flops 0.53 mW, the logic 0.49 mW and the
+standard cells' leakage 0.04 mW. Gating each SRAM's clock with its own
+enable therefore came first, and took the slice to 11.21 mW. The clock
+tree (1.61 to 1.26 mW at the tree stage, r26) and the top's hold buffers
+(1,173 to 627 at the tree stage, r27) have measured trials that were not
+routed and are not in the flow.
+
+## Results of releases 1.0 and 1.1
 
 Each figure names the run that made it (records in `runs/`). The table
 gives release 1.0 as its release run r17 measured it, with the 1.0 part
@@ -121,96 +145,59 @@ logic was added to reach a size.
 
 ## Open items
 
-- The flat clock skew closes with 5.8 ps to spare (94.2 ps, r16 and r17;
-  7.0 ps in r15), and not with more: one slice's own sinks span 89 to 90 ps
-  under the derate, from its lookup tags to its gated recall-queue flops,
-  and the top's registers 87.5 ps (r16, r17). The specification's first
-  split (20 ps nominal inside a slice) was not met and was changed
-  (section 6); more margin needs the slice's tree rebuilt around its
-  gated flops.
+- Release 1.2 is not signed off. The top has not been built on the slice
+  with gated SRAM clocks (r25), so the block's power, the flat clock and
+  flat timing, scan shift and the reset simulation of that slice are not
+  measured, and `runs/signoff.csv` still holds release 1.1's figures, so
+  the sign-off command's `record` check fails on every changed figure
+  until a 1.2 run is recorded.
+- The ECO stage now routes the nets that its repair changes with every
+  other wire held (`flow/common/eco_route.sh`), but that path has not
+  passed on a routed level: two slice trials with 10 and 46 added buffers
+  held every wire and then stopped on one-net rule-check markers of a kind
+  that the routed start already has at 211 places, which the sign-off
+  routing check passes (r24). In the base build the top's ECO stage,
+  then still routing the whole top, added 7 buffers for 42 slew
+  violations and did not converge (786, 672 and 666 markers after three
+  passes), so r23's top final came from the clock-balance stage with
+  those slews left (r23).
+- The clock tree trial of r26 and the hold trial of r27 are measured at
+  the tree stage only and are not in the flow. r27 repairs each path
+  class while the hold checks of the others are set false for one call,
+  which needs settling against the rule that a false path inside one
+  clock has a proof.
+- The flat clock skew is 92.9 ps on r23 after the clock-balance stage,
+  inside 94.3 ps by 1.4 ps. A slice's own sinks have not been measured
+  on extraction with derates off since r11 (33.6 ps against 30 ps).
+- Two builds from an empty folder have not yet been compared for
+  byte-identical final DEFs and GDS at both levels. The top's placement
+  and clock-tree stages, the slice's final DEF and its GDS stream have
+  repeated (r23, section 4).
 - The clock-balance stage models each flavour swap from the kit's delay
-  ratios and measures the result in sta again; round 1's model said
-  91.8 ps where sta measured 100.3 ps (r16, r17; 93.8 and 100.8 ps in r15),
-  and the stage applies the best measured round. It uses numpy, from
-  the machine's Python.
-- The 1.0 ECO stage (`flow/common/eco.tcl`) is in both chains, and its
-  buffer path has not run at the top since r14, when the one hold buffer
-  then needed made the router go over the whole top again (703 M1 and M2
-  markers); the stage fails on such markers. The release 1.1 ECO routes
-  only the changed nets instead (`eco/route_changed.tcl`), but the 1.0
-  stage keeps its own routing, since its script is in the keys of 1.0's
-  stages.
-- The 1.1 ECO's scratch router keeps no corner spacing to held wires, so
-  the routing stage checks the rules around the new wires with the
-  router's own check and lengthens each routed line end that faces a held
-  one corner to corner by a patch of 0.002 to 0.010 um along its track
-  (`eco/corner_patch.tcl`, run r20). That check's findings depend on the
-  window that it is given (r20, trial B): the stage's window is the whole
-  die on a design cut to the routed nets' surroundings, and the sign-off
-  run's routing check on the whole ECO'd top found nothing (r19). Held
-  nets kept as regular nets beside the new wires were tried instead and
-  made the router move 39 to 460 held nets (r20). A clock net with a
-  non-default rule among the routed nets was not tried with real wires.
-- The ECO's start check takes a start that the same build's sign-off
-  runs passed (since ebc9dec), which loosens review row E4's guard: a
-  1.1 build no longer needs a start that an earlier release run signed
-  off, only one that its own release-bar runs passed. That path has not
-  met a new start in a release run (r22 landed on r19's recorded start);
-  it ran in a scratch trial up to the insertion and the frozen and
-  equivalence checks, not through routing and a whole sign-off run
-  (`runs/r22_release.rst`). `make signoff` now waits for the top's
-  sign-off run before the ECO, about 30 minutes longer than before.
-- The 1.1 ECO repairs no timing after routing: the final stage's timing
-  and the sign-off run are read, and in r18, r19, r21 and r22 nothing was short. A
-  change with a short path would need a repair step that is not built.
-- 1,350 hold buffers remain at the top (r14, r16, r17), 709 of them on scan hops.
-  After the chains were ordered by clock leaf, 757 hops still cross
-  between leaves; no lockup element is used.
-- The slice's Liberty views, from which the top is built and signed off,
-  count the SDC's 5 fF output load on top of each arc's own load, so its
-  clock-to-output arcs are up to 15.3 ps slow at SS (7.5 ps at FF). This
-  makes the top's setup pessimistic and its hold optimistic on paths out
-  of the slices; flat timing, which times the slices from their own
-  netlists and parasitics, covers those paths (see the table). It was
-  found while writing the hand-off views and is not changed, because the
-  top would have to be built again.
+  ratios and measures the result in sta again, and applies the best
+  measured round. It uses numpy, from the machine's Python.
 - Assertions of other modules (`sf_slice_ingress`, `sf_lookup`,
   `sf_recall_queue`, `sf_queue` and more) fire before reset from a random
   initial state in the same way as `sf_bypass_queue`'s did; the testbench
-  switches assertions off until the core reset is released, and only
-  `sf_bypass_queue` was changed.
-- The top's clock-tree stage does not repeat itself from run to run
-  (section Releases): with the same inputs it gave six databases in
-  nine runs on one machine (r19, r21). They hold the same cells at the
-  same places and differ in which hold buffer carries which of up to 23
-  names and in the orientation of up to two cells; three runs with
-  address-space randomization off gave three different ones (r21), and
-  three at one thread gave one (r22). Which threaded step orders the hold
-  repair's buffers was not traced into OpenROAD. Different stage
-  databases can still route to the same top: r22's stage database was
-  the third of r19's scratch runs, and its final DEF is r19's. The 1.0
-  top is therefore one of several signed-off layouts, and a build of 1.1
-  needs a recorded start or one that its own sign-off runs pass.
+  switches assertions off until the core reset is released.
 - The levels' floorplan, placement and clock tree scripts still repeat
   each other in parts (the scan swap, timing repair and reports), as do
   the two scan stitchers' checks, and the clock-balance stage's arrival
-  procedure repeats that of `scripts/clock_report.tcl` (12 lines); moving
-  it into a shared file would change the stage's key after the release run
-  (r17).
+  procedure repeats that of `scripts/clock_report.tcl`.
 - Four mutant survivors are argued unreachable in `doc/verification.rst`
   section 8. The bench is not readable by Icarus, so the four-state reset
   check runs on netlists.
 
 ## RTL freeze
 
-The RTL is frozen at commit 9c0fd23. Release 1.1 does not change it: its
-RTL change is the patch `eco/fence_rtl.patch`, which make applies to a
-copy. A later RTL change must name, in its
+The RTL is frozen at commit 9c0fd23. A later RTL change must name, in its
 commit message, the report, review finding or failing test that calls for
-it. One has since: 085d1d6 holds the assertions of `sf_bypass_queue` off
+it. Two have since: 085d1d6 holds the assertions of `sf_bypass_queue` off
 until the queue has been reset, because they fired before reset from a
-random initial state in RTL simulation. Synthesis ignores assertions, so
-the netlist is unchanged.
+random initial state in RTL simulation (synthesis ignores assertions, so
+the netlist is unchanged), and c3de13b applies release 1.1's fence
+patches of the RTL and the bench as release 1.1 wrote them. The testbench
+in `tb/` is the locked testbench of release 1.2 and is not changed.
 
 ## Layout of the repository
 
@@ -221,10 +208,9 @@ the netlist is unchanged.
 | `model/` | Murphi protocol models (`make model`) |
 | `flow/` | Yosys and OpenROAD scripts: `slice/` and `top/` stages of one level, `common/` stages and code of both (routing, ECO, clock tree balance); the top's clock-balance stage after routing is `top/clock_balance.*` |
 | `constraints/` | SDC by level and mode |
-| `eco/` | release 1.1: the fence patches of the RTL and of the bench, and the ECO's stages on the routed 1.0 top |
-| `designs/`, `signoff/` | design descriptions and sign-off configuration with the locked limits; `sf_top_eco1` is the ECO'd top |
+| `designs/`, `signoff/` | design descriptions and sign-off configuration with the locked limits |
 | `scripts/`, `tests/` | the project's own checks and their fault cases |
-| `doc/` | specification, interface, bus plan, verification plan, design review, release 1.1 ECO |
+| `doc/` | specification, interface, bus plan, verification plan, design review, release 1.1 ECO (as built at ebc9dec) |
 | `runs/` | run table, run records, layout pictures |
 
 ## Building and testing
@@ -234,36 +220,29 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the sign-off tool's lock, design, bench, coverage and mutant checks
-at both levels, applies the fence patches to a copy (`make eco_source`)
-and runs the lock, design and bench checks of `sf_top_eco1` on it and the
-start check's fault cases (`tests/eco_start_report_fault.sh`), then
-the slice flow through placement, the floorplan and scan target check
+at both levels, then the slice flow through placement, the floorplan and scan target check
 with its planted fault, and the early constraint checks of both levels. `make`
 rebuilds every result from committed files; stages are keyed on the content
 of their inputs, so an unchanged stage is not run again. `make bench` runs
-the twelve bench runs alone, and `make model` runs the protocol models.
-`make signoff` builds both levels to GDS and then the ECO of release 1.1
-(`make eco`: resynthesis of the patched top, start check after the top's
-sign-off run, insertion,
-routing of the changed nets, final, GDS), runs the full sign-off of the
-slice as soon as the slice is built, then of the top and of
-`sf_top_eco1`, each in both modes, and the project's own checks on 1.0
-and, with the suffix `_eco1`, on 1.1 (floorplan of both levels, scan
-shift, reset, SLVT share, flat clock and the four flat timing sessions)
-once both levels are built; with `make -j3 signoff` the slice's run goes
+the fourteen bench runs alone, and `make model` runs the protocol models.
+`make signoff` builds both levels to GDS, runs the full sign-off of the
+slice as soon as the slice is built, then of the top, each in both modes,
+and the project's own checks (floorplan of both levels, scan shift,
+reset, SLVT share, flat clock and the four flat timing sessions) once both
+levels are built; with `make -j3 signoff` the slice's run goes
 on while the top is built, and the own checks while the top's run does. It
 keeps going past a failure,
 writes each log under `build/signoff/` and `build/signoff/own/`, prints
-one summary (also in `build/signoff/summary.txt`) and fails unless all
-three runs say SIGNOFF PASS and every own check passes; `SIGNOFF_FLAGS=--release`
+one summary (also in `build/signoff/summary.txt`) and fails unless both
+runs say SIGNOFF PASS and every own check passes; `SIGNOFF_FLAGS=--release`
 in its environment gives both runs the sign-off command's release bars,
 under which nothing may be open. `make handoff` writes the
-integration views of release 1.1 (the slice and the ECO'd top) into
+integration views of both levels into
 `build/handoff/` with a manifest that names the release, the commit and
-the three runs' verdicts, and that its own check reads
-(`doc/integration.rst`); the check fails unless all three runs passed,
-and in r19 it passed 46 items on the 1.1 views. Stages run at `THREADS`
-(8) threads and the top's routing at `TOP_ROUTE_THREADS` (14); a stage
+both runs' verdicts, and that its own check reads
+(`doc/integration.rst`); the check fails unless both runs passed. Stages
+run at `THREADS` (8) threads, the top's clock tree at one and the top's
+routing at `TOP_ROUTE_THREADS` (14); a stage
 repeats its result exactly only at the same count, and the count is part
 of its key. In the release run (r17), on 15 cores, the slice took 42
 minutes to GDS and its sign-off run 7 minutes beside the top's build, the
@@ -274,7 +253,9 @@ took about three times as long to route (slice 5,952 s in r12, top
 7,276 s in r14). The project's own checks are
 `make check_floorplan`, `check_floorplan_top`, `scan_shift`, `reset_x`,
 `slvt_share`, `clock_report`, `clock_flat`, `flat_timing` and `own_faults`
-(their planted faults).
+(their planted faults). `make power_breakdown` breaks each level's
+sign-off power down by cell kind, flavour and register group, from the
+sign-off runs under `build/signoff/`.
 
 ## Tools
 
