@@ -226,10 +226,11 @@ its scan ports. They count from the mean arrival at the slice's registers.
 ========
 
 ``rst_n`` and ``w_ring_rst_n`` are active low and asynchronous at the pins,
-and may be asserted and released at any time and in any order, as the
-interface specification allows in sections 4.2 and 6.2. Each is
-synchronized inside the block. With ``test_mode`` at 1 the synchronizers
-are bypassed and both resets reach their flops straight from the pins.
+and may be asserted and released at any time and in any order, each low for
+at least the time that the interface specification gives in section 4.2.
+Each is synchronized inside the block. With ``test_mode`` at 1 the
+synchronizers are bypassed and both resets reach their flops straight from
+the pins.
 
 What each reset does alone is given below.
 
@@ -237,19 +238,21 @@ What each reset does alone is given below.
 Reset             Effect                                        Transfers accepted again
 ================  ============================================  ================================================
 ``rst_n``         core and all slices reset, every slice        ``s_lreq``, ``s_bcmp``, ``n_rreq`` and
-                  clears its 256 sets, counters cleared, ring   ``n_prsp`` at their first credit pulse, at most
-                  requests answered busy                        320 ``clk`` cycles after the release
-``w_ring_rst_n``  ring node reset, packets inside it dropped,   ``w_ring_in`` at its first credit pulse, 16
-                  core and registers unchanged                  ``w_ring_clk`` cycles after the release
+                  clears its 256 sets, counters cleared, ring   ``n_prsp`` at their first credit pulse
+                  requests answered busy                        (interface specification, section 4.2)
+``w_ring_rst_n``  ring node reset, packets inside it dropped,   ``w_ring_in`` at its first credit pulse
+                  core and registers unchanged                  (interface specification, section 4.1)
 ================  ============================================  ================================================
 
 On ``s_dec``, ``n_snp`` and ``n_gnt`` the block starts with no credit
 after ``rst_n`` and sends only once the front end and the link agent have
 returned credits, and its counters hold at most 15 per channel (interface
-specification, section 4.1). After either reset the core side answers ring
-requests busy for 63 ``clk`` cycles. The block counts the first 8
-``n_gnt_credit`` pulses after ``rst_n`` as the link agent's initial
-credits, so the link agent must never be reset without ``rst_n``.
+specification, section 4.1). After either reset the block answers ring
+requests busy for the hold that the interface specification gives in
+section 6.2. The block counts the first 8 ``n_gnt_credit`` pulses after
+``rst_n`` as the link agent's initial credits. The front end and the link
+agent are reset with ``rst_n``, and the ring neighbours with
+``w_ring_rst_n``.
 
 7 Power
 =======

@@ -92,7 +92,8 @@ Ports                           Input delay        Output delay
 ==========
 
 Bits not named in a layout are reserved. Reserved input bits are ignored,
-and reserved output bits are driven 0. The region of an address is
+and reserved output bits are driven 0, except in ring packets that the node
+forwards (6.1), which keep them. The region of an address is
 ``address[47:12]``. The slice that owns a region is ``region[2:0]``, that is
 ``address[14:12]``.
 
@@ -217,15 +218,17 @@ Channel               Depth  First credit
 ``s_bcmp``            6      after reset initialisation (4.2)
 ``n_rreq``            6      after reset initialisation (4.2)
 ``n_prsp``            6      after reset initialisation (4.2)
-``w_ring_in``         4      16 ``w_ring_clk`` cycles after ring reset
+``w_ring_in``         4      within 22 ``w_ring_clk`` cycles after
+                             ``w_ring_rst_n`` rises
 ====================  =====  =======================================
 
 4.2 Reset initialisation
 ------------------------
 
 ``rst_n`` and ``w_ring_rst_n`` may be asserted and released at any time,
-independently of each other and of the clocks. Each is synchronized inside
-the block. After ``rst_n`` rises, every slice clears its 256 sets, one per
+independently of each other and of the clocks. Each must stay low for at
+least four rising edges of its own clock. Each is synchronized inside the
+block. After ``rst_n`` rises, every slice clears its 256 sets, one per
 cycle, and only then returns its own credits to the top. The pin credits of
 the four core input channels are returned after every slice has returned its
 own, at most 320 cycles after ``rst_n`` rises. No input channel accepts a
@@ -264,8 +267,10 @@ its lookup, and SNOOP otherwise:
 - the slice is not fenced (5.8).
 
 A BYPASS takes a tracker entry, which is named in the decision and is free
-again when its completion arrives. A slice has ``TRACKER_DEPTH`` entries.
-While all are taken, local reads to recorded regions receive SNOOP.
+again when its completion arrives, and every request sampled 12 or more
+cycles after the completion sees the entry free. A slice has
+``TRACKER_DEPTH`` entries. While all are taken, local reads to recorded
+regions receive SNOOP.
 
 5.2 Region probes and recording
 -------------------------------
@@ -277,7 +282,8 @@ A local read whose region is not recorded sends a region probe on
   fenced (5.8),
 - no region probe and no recall is open for the region in its slice,
 - the slice has a free probe entry (8 per slice),
-- a snoop credit is free.
+- the slice has a free place among its 4 in the top's probe queue,
+  whatever the ``n_snp`` credits.
 
 Otherwise it sends no probe. A read that sends a probe still receives
 SNOOP. A probe response that names an open probe records the region if the
@@ -307,8 +313,9 @@ empty at the remote request's lookup.
 A recall stays open after its grant has left, until the link agent frees
 that grant (4.3). The block keeps the slice of each grant it has sent, in
 sending order. Each ``n_gnt_credit`` pulse after the initial 8 closes the
-oldest granted recall of the oldest slice in that order. While a recall is
-open, its region is neither bypassed nor probed.
+oldest granted recall of the oldest slice in that order. Every request
+sampled 12 or more cycles after the pulse sees the recall closed. While a
+recall is open, its region is neither bypassed nor probed.
 
 The link agent must keep these rules, which the block relies on:
 
@@ -327,12 +334,13 @@ Each is counted in ``PROTOCOL_COUNT`` and otherwise dropped.
 5.6 Pseudo-LRU
 --------------
 
-Each set has a 7-bit tree. Bit 0 chooses between ways 0 to 3 (0) and 4 to 7
-(1). Bits 1 and 2 choose within those halves, and bits 3 to 6 choose between
-ways 0-1, 2-3, 4-5 and 6-7. A recording takes the lowest-numbered way that
-is not valid, and otherwise the way that the tree points to. The tree is
-updated only when a region is recorded: each bit on the path to the chosen
-way is set to point away from it. The tree of every set is 0 after reset.
+Each set has a 7-bit tree. Bit 0 chooses between ways 0 to 3 and 4 to 7.
+Bit 1 chooses within ways 0 to 3 and bit 2 within ways 4 to 7, and bits 3 to
+6 within ways 0-1, 2-3, 4-5 and 6-7. Every bit is 0 for the lower-numbered
+side. A recording takes the lowest-numbered way that is not valid, and
+otherwise the way that the tree points to. The tree is updated only when a
+region is recorded: each bit on the path to the chosen way is set to point
+away from it. The tree of every set is 0 after reset.
 
 5.7 Parity
 ----------
@@ -345,8 +353,8 @@ treated as not valid, and each such lookup counts once in ``PARITY_COUNT``.
 
 Bit *i* of ``FENCE`` (6.3) fences slice *i*. A fenced slice behaves as if
 ``FILTER_ENABLE`` and ``INSTALL_ENABLE`` were both 0 for it alone. Its local
-reads receive SNOOP, it sends no region probe, and a probe response that
-reaches it records nothing and frees its probe entry without a protocol
+reads receive SNOOP, it sends no region probe, and a probe response to one
+of its open probes records nothing and frees the entry without a protocol
 error. Completions, remote requests, recalls, grants and grant releases are
 handled as usual. Bypasses decided before the fence therefore complete and
 are matched by recalls, and remote requests still remove records. The slice
@@ -400,15 +408,23 @@ packets never interleave.
 6.2 Resets and busy
 -------------------
 
-The core reset alone leaves the ring running. A request taken while the
-core is in reset, or whose access the core has not performed when the core
-reset begins, is answered with the busy response and data 0, and has no
-effect. A ring write is answered only after the core has performed it. The
-ring reset alone leaves the core, its registers and its traffic unchanged,
-and drops any packet inside the node. The core side holds off for 63 ``clk`` cycles after
-either reset ends, and a request that arrives within that time is answered
-busy. At the core clock of 1.111 ns this hold ends before the node returns its
-first ring credit.
+The core reset alone leaves the ring running. A request is taken when the
+node starts it, after it has sent the response to the previous request. A
+request taken while the core is in reset, or whose access the core has not
+performed when the core reset begins, is answered with the busy response and
+data 0, and has no effect. A ring write is answered only after the core has
+performed it. The ring reset alone leaves the core, its registers and its
+traffic unchanged, and drops any packet inside the node. A write in a packet
+that the ring reset drops may have been performed.
+
+The core side holds off for 63 ``clk`` cycles after either reset ends, and
+the ring node for up to five ``w_ring_clk`` cycles more, until it has seen
+the end of the hold. A request that arrives in that time is answered busy.
+At the rated clocks, a request whose last flit enters within 63 ``clk``
+cycles after ``rst_n`` rises is answered busy, and one whose last flit enters
+12 or more ``w_ring_clk`` cycles after that rise is performed. After the ring
+reset the hold ends, at the rated clocks, before the node returns its first
+ring credit.
 
 6.3 Registers
 -------------
@@ -453,8 +469,9 @@ for a remote request and its grant when nothing is to be recalled.
 The outcome of every case in which two events meet on one region or one
 resource is given below. "Lookup order" is the order in which a slice looks
 requests up. Requests of one channel to one slice are looked up in arrival
-order. A local and a remote request that reach one slice in the same cycle
-may be looked up in either order, and so may requests to different slices.
+order. A local and a remote request to one slice are looked up in arrival
+order when they meet no other traffic, and otherwise in either order, and so
+are requests to different slices.
 
 ==========================================  ========================================================
 Case                                        Outcome
@@ -470,13 +487,15 @@ Probe response and remote request to        If the remote request is looked up f
 one region                                  recorded; otherwise the region is recorded and then
                                             recalled by the remote request.
 Local read and a recording of its region    The read gets BYPASS only if looked up after the
-                                            recording; the order is free within 12 cycles.
+                                            recording; the order is free for a read sampled less
+                                            than 31 cycles after the probe response.
 Two local reads of one unrecorded region    At most one probe is sent; the region is recorded
                                             once.
 Local read while a grant to its region is   SNOOP, and no probe, until the agent frees the grant.
 not yet freed
 Tracker full                                SNOOP; no tracker entry is taken.
-Probe entries or snoop credits exhausted    SNOOP and no probe.
+Probe entries or the slice's 4 probe queue  SNOOP and no probe.
+places exhausted
 Decision, snoop or grant credits exhausted  The slice's queues fill, then its input credits stop;
                                             nothing is dropped.
 Decisions, probes and grants of different   May leave in any order; the front end matches

@@ -15,8 +15,8 @@ with one instance of the block. For every local request the block answers
 BYPASS or SNOOP. A BYPASS lets a local read go to DRAM without a snoop to the
 other socket, because the block has recorded that the other socket holds no
 line of the read's 4 KB region. Everything else snoops, so a region that is
-not recorded costs only the snoop that would have been sent anyway, and the
-block may forget a region at any time.
+not recorded costs only the snoop that would have been sent anyway, and
+forgetting a region, as an eviction does, is always safe.
 
 A region is recorded after a region probe, sent on a local read miss, has
 returned "no remote copy". It is recalled when the other socket asks for
@@ -130,6 +130,13 @@ reset walk, per set                   1
 
 The pseudo-LRU tree is written only by installs, which write the set anyway.
 A hit therefore costs one slot.
+
+An install goes first in the arbiter but waits for the set interlock (2.3)
+and the write slots. The installs of one slice go in the order of their
+probe responses, and each install of one set ahead of it can take six
+cycles when two remote requests to recorded regions of other sets use the
+slots that its interlock leaves. This bounds the time from a probe response
+to its recording that the interface specification gives in section 7.2.
 
 2.3 Set interlock
 -----------------
@@ -259,10 +266,11 @@ of each toggle copies the synchronized toggle into its last-seen register and
 takes no transfer. A request that meets a core reset is answered busy. A ring
 reset leaves the core and its registers as they were.
 
-The core side holds off for 63 core cycles after either reset instead of the
-synchronizer depth alone. A core reset shorter than one ring period could
-otherwise pass unseen by the ring node, and a request toggle already in
-flight could then be performed after the ring side had answered it busy.
+The core side holds off after either reset for the count that the
+interface specification gives in section 6.2, instead of the synchronizer
+depth alone. A core reset shorter than one ring period could otherwise pass
+unseen by the ring node, and a request toggle already in flight could then
+be performed after the ring side had answered it busy.
 
 4.3 Slice fence
 ---------------

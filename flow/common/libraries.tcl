@@ -16,7 +16,7 @@ set vt_suffix   [dict create LVT L RVT R SLVT SL]
 set primary_vt  [dict get $vt_suffix [lindex $vt_flavours 0]]
 
 # -----------------------------------------------------------------------------
-# Liberty by corner: SS 0.63 V 100 C, TT 0.70 V 0 C, FF 0.77 V 25 C
+# Liberty by corner: SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
 # -----------------------------------------------------------------------------
 set liberty [dict create]
 foreach corner {SS TT FF} {
